@@ -1,4 +1,5 @@
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(ROOT)/build/nerine
@@ -14,19 +15,27 @@ LOGS = $(BUILD)/logs/ihp-sg13g2/nerine/base
 PLACED = $(BUILD)/place
 OBJECTS = $(BUILD)/objects/ihp-sg13g2/nerine/base
 
-# The flow does not track its own scripts and views: a stage older than any of them is rebuilt.
+# The flow does not track its own scripts and views. Each stage keeps a digest of them, and a
+# stage whose inputs' content has changed is cleaned and run again.
 FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/,config.mk pad_order.tcl pad_ring.tcl tracks.tcl \
 	routing_layers.tcl scan_replace.tcl macro_place.tcl pdn.tcl input_registers.tcl) $(wildcard $(ROOT)/views/*)
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix $(ROOT)/flow/,connect_supplies.tcl place_repair.tcl)
-CTS_INPUTS = $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl) $(ROOT)/constraints/func.sdc
-ROUTE_INPUTS = $(addprefix $(ROOT)/flow/,route.mk route_capacity.tcl trunk_guides.tcl route_fill.tcl)
-stale = $(shell find $(2) -newer $(1) 2>/dev/null | head -1)
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix $(ROOT)/flow/,connect_supplies.tcl place_repair.tcl \
+	place_prepare.tcl read_registers.tcl scan_stitch.tcl)
+CTS_INPUTS = $(PLACE_INPUTS) $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl) \
+	$(ROOT)/constraints/func.sdc
+ROUTE_INPUTS = $(CTS_INPUTS) $(addprefix $(ROOT)/flow/,route.mk route_capacity.tcl route_repair.tcl \
+	trunk_guides.tcl route_fill.tcl)
+FINAL_INPUTS = $(ROUTE_INPUTS) $(addprefix $(ROOT)/flow/,final.mk tile_fill.py analog_abstract.py) \
+	$(ROOT)/views/nerine_analog.lef
+digest = cat $(1) | sha1sum | cut -d' ' -f1
+changed = $(shell [ "$$($(call digest,$(2)))" = "$$(cat $(BUILD)/$(1).inputs 2>/dev/null)" ] || echo changed)
+keep_digest = mkdir -p $(BUILD) && $(call digest,$(2)) > $(BUILD)/$(1).inputs
 
 # timing, cells and area of a stage at one corner: $(call stage_report,STAGE,CORNER)
 stage_report = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl REPORT_STAGE=$(1) CORNERS=$(2) \
 	RUN_LOG_NAME_STEM=report_$(1)_$(2) > /dev/null && grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(2).log
 
-.PHONY: ci lint all synth floorplan place cts route final views stage-report check-floorplan place-report layout-picture clean
+.PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean
 
 all: final
 
@@ -38,41 +47,59 @@ synth:
 
 # pad ring, macros, scan flops and power grid
 floorplan: synth
-	$(if $(call stale,$(RESULTS)/2_floorplan.odb,$(FLOORPLAN_INPUTS)),$(ORFS) clean_floorplan)
+	$(if $(call changed,floorplan,$(FLOORPLAN_INPUTS)),$(ORFS) clean_floorplan)
 	$(ORFS) floorplan
+	$(call keep_digest,floorplan,$(FLOORPLAN_INPUTS))
 
 # global placement, port buffering and legal placement
 place: floorplan
-	$(if $(call stale,$(RESULTS)/3_place.odb,$(PLACE_INPUTS)),$(ORFS) clean_place)
+	$(if $(call changed,place,$(PLACE_INPUTS)),$(ORFS) clean_place)
 	$(ORFS) place
+	$(call keep_digest,place,$(PLACE_INPUTS))
 	mkdir -p $(PLACED)
 	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(PLACED)/
 
 # clock trees, the core clock trunk and timing repair on the built trees
 cts: place
-	$(if $(call stale,$(RESULTS)/4_cts.odb,$(CTS_INPUTS)),$(ORFS) clean_cts)
+	$(if $(call changed,cts,$(CTS_INPUTS)),$(ORFS) clean_cts)
 	$(ORFS) cts
+	$(call keep_digest,cts,$(CTS_INPUTS))
 	mkdir -p $(BUILD)/cts
 	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/cts/
 
-# Global route, judged at each corner before detailed routing starts. Overflow stops the
-# global router itself.
+# Global route and its repair, judged at each corner in a session of its own before detailed
+# routing starts. Overflow stops the global router itself.
 route: cts
-	$(if $(call stale,$(RESULTS)/5_1_grt.odb,$(ROUTE_INPUTS)),$(ORFS) clean_route)
+	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)
 	$(ORFS) grt
 	$(call stage_report,5_1_grt,slow)
 	$(call stage_report,5_1_grt,fast)
 	! grep -q "^route gate .*: FAIL" $(LOGS)/report_5_1_grt_slow.log $(LOGS)/report_5_1_grt_fast.log
 	$(ORFS) route
+	$(call keep_digest,route,$(ROUTE_INPUTS))
 	mkdir -p $(BUILD)/route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BUILD)/route/
 
-# metal fill, extraction and the stream
-final: route $(OBJECTS)/sealring.gds
-	$(if $(call stale,$(RESULTS)/6_final.gds,$(ROUTE_INPUTS)),$(ORFS) clean_finish)
+# Metal fill, extraction and the stream with the seal ring and the analog corner's abstract, then
+# front-end fill in the stream alone. build/nerine/final holds what sign-off reads.
+final: route $(OBJECTS)/sealring.gds $(OBJECTS)/nerine_analog.gds
+	$(if $(call changed,final,$(FINAL_INPUTS)),$(ORFS) clean_finish)
 	$(ORFS) finish
 	mkdir -p $(BUILD)/final
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(BUILD)/final/
+	$(PYTHON_EXE) $(ROOT)/flow/tile_fill.py $(RESULTS)/6_final.gds $(BUILD)/final/6_final.gds --threads $(NUM_CORES)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+		$(RESULTS)/scan_chains.txt $(OBJECTS)/nerine_analog.gds $(BUILD)/final/
+	$(call keep_digest,final,$(FINAL_INPUTS))
+
+# the analog corner's layout abstract: outline, pins and obstructions, no devices
+$(OBJECTS)/nerine_analog.gds: $(ROOT)/views/nerine_analog.lef $(ROOT)/flow/analog_abstract.py
+	mkdir -p $(OBJECTS)
+	$(PYTHON_EXE) $(ROOT)/flow/analog_abstract.py $< $@
+
+# the release run: the whole flow from a clean build, every check of the sign-off command and the
+# project's own scripts
+signoff: final
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # hand-off views: stream, netlist, parasitics, constraints, abstract and a timing model per
 # corner, each corner in a session of its own

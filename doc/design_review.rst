@@ -142,3 +142,11 @@ through it, and each fault that could be shown was fixed as listed below.
        writes each decimation's eight words within 40 cycles.
      - bench runs test=lines (80 MHz link) and test=workload, built at 4 lanes by the lane-count
        bench script
+   * - port-B clock in test mode
+     - The port-B clock switch's enable flops stay out of the scan chains and reset to no clock.
+       In test mode, with the reset synchronizers bypassed, the 257 port-B flops would have no
+       clock until a capture cycle happened to open the switch, so their chains could not shift.
+     - high
+     - A test clock mux after the switch (``u_line_b_clk_mux``) gives port B ``core_clk`` in test
+       mode, like the muxes at the roots of the adc and link trees.
+     - scan shift simulation through every chain of the final netlist

@@ -502,7 +502,9 @@ only while the link enable, synchronized back into the core domain, is low. The 
 ``core_clk`` as selected (``sel_b_active``) once the core enable is set, and ``link_clk`` again once
 the synchronized link enable is seen. The switch is reset through synchronizers of its own (see
 Resets), and its three gates are placed beside each other before the tree is built, so that no
-branch runs a long wire from a small gate.
+branch runs a long wire from a small gate. A third ``clock_mux`` (``u_line_b_clk_mux``) follows the
+switch and gives port B ``core_clk`` in test mode. The switch's enable flops are kept out of the
+scan chains and reset to no clock, so without the mux the port-B branch would have no shift clock.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with SCE tied to ``scan_en``.
 
@@ -654,11 +656,20 @@ chain ends on the first stage of a synchronizer. The clock gates are transparent
 
 The flow replaces every flop by its scan twin, ``sg13g2_sdfrbpq_1``, before the power grid is
 built, and connects each scan enable to the net of the ``scan_en`` pad. Synthesis maps every flop
-to a cell whose scan twin has the same pins, so ``sg13g2_dfrbp_1`` is not used. The chains are
-not yet stitched. Until they are, each flop's scan input is tied to its own output, and each chain
-output is a tie-low cell in ``nerine_core`` (``g_scan_out[i].u_tie``, ``sg13g2_tielo``), which the
-flow replaces by the end of chain i. The chain length follows from the flop count when the chains
-are stitched. With the 6,861 flops of the first synthesis it is about 860.
+to a cell whose scan twin has the same pins, so ``sg13g2_dfrbp_1`` is not used. Each chain output
+is a tie-low cell in ``nerine_core`` (``g_scan_out[i].u_tie``, ``sg13g2_tielo``) in the RTL.
+
+The chains are stitched after global placement, ahead of legalization
+(``flow/scan_stitch.tcl``). Flops are grouped by the clock net that drives them, ordered in a
+serpentine within each group and the groups from west to east, and the order is cut into eight
+chains of equal length (7 of 871 flops and one of 870). A lockup latch (``sg13g2_dllrq_1``, its
+reset tied high) is placed where a chain passes from one clock net to the next. The two enable
+flops of the port-B clock switch control a clock and stay out of the chains, with their scan
+input on their own output. In test mode the port-B branch takes ``core_clk`` from the mux after
+the switch, like the adc and link trees, so every chain shifts on one clock. The flow writes the
+chain list (chain, position, flop, clock net) beside its results, and ``scripts/scan_flush.sh``
+shifts a random stream through every chain of the final netlist and compares every bit at every
+scan output.
 
 Memory BIST runs March C- on all ten macros through their BIST ports: up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with backgrounds of all zeros and all ones and the

@@ -15,5 +15,4 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 # timing repair once the tree is built, against the full constraints
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
-export NERINE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1

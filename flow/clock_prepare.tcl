@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # port-B clock switch
-# The gates of each branch stand beside the output gate, so that no clock branch runs a long
-# wire from a small gate ahead of the tree.
+# The gates of each branch and the test mux after the switch stand beside the output gate, so
+# that no clock branch runs a long wire from a small gate ahead of the tree.
 foreach out_inst [$block getInsts] {
   if { ![string match *clk_switch.u_out [$out_inst getName]] } {
     continue
@@ -11,6 +11,11 @@ foreach out_inst [$block getInsts] {
   set prefix [string range [$out_inst getName] 0 end-5]
   foreach gate {u_gate_a u_gate_b} {
     [$block findInst $prefix$gate] setLocation {*}[$out_inst getLocation]
+  }
+  foreach mux_inst [$block getInsts] {
+    if { [string match *line_b_clk_mux.u_mux [$mux_inst getName]] } {
+      $mux_inst setLocation {*}[$out_inst getLocation]
+    }
   }
 }
 

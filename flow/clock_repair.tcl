@@ -1,6 +1,7 @@
-# constraints again, now with the clocks behind the port-B switch
-set ::clock_tree_built 1
-read_sdc $::env(NERINE_SDC)
+# The flow leaves out the two generated clocks behind the port-B switch, which exclude each other
+# at sign-off. With both corners in one session they take the slow corner's latency at the fast
+# one, and hold repair then chased misses that no single corner has. Without them core_clk and
+# link_clk both pass the switch, and their pairings at port B are timed like the other crossings.
 set_propagated_clock [all_clocks]
 
 # Exceptions of the flow alone; sign-off reads the committed constraints.
@@ -16,11 +17,11 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# setup and hold on the built trees
+# setup and hold on the built trees, sizing free of the cells' footprints
 # A single hold pass leaves the port registers, whose clocks arrive late, so a second pass
 # takes what is left.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }

@@ -67,7 +67,10 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-# setup repair on the legal placement, then supplies for the new cells
+# read data registers and scan chains ahead of legalization, then setup repair and supplies for
+# the new cells
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_prepare.tcl
+export SCAN_CHAIN_LIST = $(RESULTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # the flow leaves scan_en free so that shift paths are repaired too
@@ -76,3 +79,4 @@ export FLOW_SCAN_EN_FREE = 1
 # clock tree, routing and the final layout
 include $(FLOW_SCRIPTS)/clock.mk
 include $(FLOW_SCRIPTS)/route.mk
+include $(FLOW_SCRIPTS)/final.mk

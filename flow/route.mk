@@ -1,8 +1,10 @@
-# global route
-# The core clock trunk gets its Metal5 guides once the router is done.
+# Global route, then the flow's own timing repair on its parasitics, antennas and the core clock
+# trunk's Metal5 guides. The stock antenna pass would come before the repair.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_capacity.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_guides.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # Detailed routing starts only from a global route that nearly meets timing at both corners;
 # overflow stops the global router itself.
@@ -14,9 +16,3 @@ export ROUTE_GATE_HOLD_NS ?= -0.1
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_fill.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# metal fill and the stream
-export USE_FILL = 1
-
-# The seal ring is drawn by the kit's generator and merged into the top cell of the stream.
-export SEAL_GDS = $(OBJECTS_DIR)/sealring.gds

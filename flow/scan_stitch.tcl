@@ -1,6 +1,4 @@
-# Stitches the scan flops into eight chains from adc_data[7:0] to ul_data[7:0].
-# Standalone: SCAN_INPUT_DB, SCAN_OUTPUT_DB and SCAN_CHAIN_LIST name the files.
-# Inside the flow the loaded database is used and only the chain list is written.
+# standalone runs name their databases, the flow uses the loaded one
 if { [info exists ::env(SCAN_INPUT_DB)] } {
   read_db $::env(SCAN_INPUT_DB)
 }
@@ -65,7 +63,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     set frontier $next
   }
   if { $tie == "" } {
-    utl::error FLW 40 "no scan output tie cell behind [$out_pad getName]"
+    utl::error FLW 70 "no scan output tie cell behind [$out_pad getName]"
   }
   lappend scan_out $tie
 }
@@ -119,24 +117,23 @@ for { set level 0 } { $level < 8 && [llength $cone] > 0 } { incr level } {
   set cone $next
 }
 foreach flop [dict keys $control_flops] {
-  utl::info FLW 41 "[$flop getName] controls a clock and stays out of the chains"
+  utl::info FLW 71 "[$flop getName] controls a clock and stays out of the chains"
 }
 
 # clock branches
-# Flops on an inverted clock capture half a cycle after their neighbours, so they
-# need no lockup latch and take no shift cycle of their own.
+# Shift cycles are counted on rising edges, so a flop on an inverted clock would take half a
+# cycle and break the count of its chain.
 set branches {}
-set falling {}
 foreach inst [$block getInsts] {
   if { ![is_scan_flop $inst] || [dict exists $control_flops $inst] } {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
-  dict lappend branches $clock $inst
   set driver [net_driver $clock]
   if { $driver != "" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
-    dict set falling $clock 1
+    utl::error FLW 72 "[$inst getName] shifts on a falling edge"
   }
+  dict lappend branches $clock $inst
 }
 
 # serpentine order within a branch, branches from west to east
@@ -217,8 +214,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   set position 0
   foreach element [lindex $chains $i] {
     lassign $element flop clock
-    if { $previous_clock != "" && $clock != $previous_clock
-         && ![dict exists $falling $clock] && ![dict exists $falling $previous_clock] } {
+    if { $previous_clock != "" && $clock != $previous_clock } {
       set launch [lindex $chains $i [expr { $position - 1 }] 0]
       set name "scan_lockup_${i}_$latch_count"
       set latch [odb::dbInst_create $block $latch_master $name]
@@ -250,8 +246,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     set scan_pin [$flop findITerm SCD]
     $scan_pin disconnect
     $scan_pin connect $previous
-    set kind [expr { [dict exists $falling $clock] ? "fall" : "flop" }]
-    lappend list_lines "$i $position [$flop getName] [$clock getName] $kind"
+    lappend list_lines "$i $position [$flop getName] [$clock getName] flop"
     incr position
     set previous [[$flop findITerm Q] getNet]
     set previous_clock $clock
@@ -291,7 +286,7 @@ dict for {inst location} $before {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-utl::info FLW 42 [format "legalization moved %d cells, %.2f um in total, %.2f um at most" \
+utl::info FLW 73 [format "legalization moved %d cells, %.2f um in total, %.2f um at most" \
   $moved [expr { double($total_move) / $dbu }] [expr { double($worst_move) / $dbu }]]
 
 global_connect
@@ -300,16 +295,22 @@ set lengths {}
 foreach chain $chains {
   lappend lengths [llength $chain]
 }
-utl::info FLW 43 "scan chains of $lengths flops, $latch_count lockup latches, [dict size $control_flops] clock control flops left out"
+utl::info FLW 74 "scan chains of $lengths flops, $latch_count lockup latches, [dict size $control_flops] clock control flops left out"
 
+# chain list for the shift simulation
 if { [info exists ::env(SCAN_CHAIN_LIST)] } {
-  set list_file [open $::env(SCAN_CHAIN_LIST) w]
-  puts $list_file "# chain position instance clock kind"
-  foreach line $list_lines {
-    puts $list_file $line
-  }
-  close $list_file
+  set list_path $::env(SCAN_CHAIN_LIST)
+} else {
+  set list_path $::env(RESULTS_DIR)/scan_chains.txt
 }
+set list_file [open $list_path w]
+puts $list_file "# chain position instance clock kind"
+foreach line $list_lines {
+  puts $list_file $line
+}
+close $list_file
+utl::info FLW 75 "scan chain list written to $list_path"
+
 if { [info exists ::env(SCAN_OUTPUT_DB)] } {
   write_db $::env(SCAN_OUTPUT_DB)
 }

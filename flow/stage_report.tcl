@@ -1,11 +1,19 @@
 # Timing, cells and area of one stage at one corner, as sign-off reads it: a forwarded clock's
 # latency mixes the corners of a session, so each corner gets a session of its own.
-source $::env(SCRIPTS_DIR)/load.tcl
+# The committed constraints are read, not the stage's copy, which holds the flow's own exceptions
+# and lacks the port-B clocks.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb $stage.sdc
+read_db $::env(RESULTS_DIR)/$stage.odb
+if { ![string match 3_* $stage] } {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
 if { ![string match 3_* $stage] } {
   set_propagated_clock [all_clocks]
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
 set corner [lindex $::env(CORNERS) 0]
 
 # parasitics as far as the stage has wires

@@ -21,6 +21,7 @@ module nerine_core #(
   wire adc_clk;
   wire link_clk;
   wire line_b_clk;
+  wire line_b_switched_clk;
   wire core_rst_n;
   wire adc_rst_n;
   wire link_rst_n;
@@ -205,8 +206,17 @@ module nerine_core #(
     .clk_b       (core_clk),
     .rst_b_n     (switch_core_rst_n),
     .sel_b       (b_clk_sel),
-    .clk_out     (line_b_clk),
+    .clk_out     (line_b_switched_clk),
     .sel_b_active(b_clk_sel_active)
+  );
+
+  // The switch's enable flops stay out of the scan chains and reset to no clock, so in test
+  // mode port B takes the core clock straight from a mux of its own.
+  clock_mux u_line_b_clk_mux (
+    .clk_func (line_b_switched_clk),
+    .clk_test (core_clk),
+    .test_mode(test_mode),
+    .clk_out  (line_b_clk)
   );
 
   adc_capture u_adc_capture (

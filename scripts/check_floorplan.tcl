@@ -415,6 +415,136 @@ foreach inst $cells {
 result scan_flops [expr { $scan_flops > 0 && $plain_flops == 0 && $unhooked == 0 }] \
   "$scan_flops sg13g2_sdfrbpq flops, $plain_flops plain flops, $unhooked without a scan enable"
 
+# scan chains: traced from each scan-out pad back to its scan-in pad and held to the chain list
+proc net_driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc pad_core_net { port pin } {
+  global block
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set core_pin [[$iterm getInst] findITerm $pin]
+    if { $core_pin != "NULL" } {
+      return [$core_pin getNet]
+    }
+  }
+  return ""
+}
+
+proc through_buffers { net } {
+  for { set step 0 } { $step < 20 && $net != "" } { incr step } {
+    set driver [net_driver_inst $net]
+    if { $driver == "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]] } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set chain_list [expr { [info exists ::env(SCAN_CHAIN_LIST)] ? $::env(SCAN_CHAIN_LIST) : "$::env(RESULTS_DIR)/scan_chains.txt" }]
+set chain_faults {}
+set chain_lengths {}
+set listed [dict create]
+if { [catch { open $chain_list } list_file] } {
+  lappend chain_faults "no chain list $chain_list"
+} else {
+  while { [gets $list_file line] >= 0 } {
+    # names keep their escaped brackets, so the line is split rather than read as a list
+    set fields [split $line " "]
+    if { [string match #* $line] || [lindex $fields 4] != "flop" } {
+      continue
+    }
+    dict lappend listed [lindex $fields 0] [lindex $fields 2]
+  }
+  close $list_file
+}
+for { set chain 0 } { $chain < 8 && [dict size $listed] > 0 } { incr chain } {
+  set flops [expr { [dict exists $listed $chain] ? [dict get $listed $chain] : {} }]
+  if { [llength $flops] == 0 } {
+    lappend chain_faults "chain $chain not listed"
+    continue
+  }
+
+  # the last flop drives the scan-out pad through the test-mode select
+  set last [$block findInst [lindex $flops end]]
+  set out_cone [list [pad_core_net "ul_data\[$chain\]" c2p]]
+  set reached 0
+  for { set depth 0 } { $depth < 6 && !$reached } { incr depth } {
+    set next {}
+    foreach net $out_cone {
+      if { $net == "" || $net == "NULL" } {
+        continue
+      }
+      if { $last != "NULL" && $net == [[$last findITerm Q] getNet] } {
+        set reached 1
+      }
+      set driver [net_driver_inst $net]
+      if { $driver != "" && ![string match sg13g2_sdfrbpq_* [[$driver getMaster] getName]] } {
+        foreach iterm [$driver getITerms] {
+          if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set out_cone $next
+  }
+  if { !$reached } {
+    lappend chain_faults "chain $chain: [lindex $flops end] does not reach ul_data\[$chain\]"
+    continue
+  }
+
+  # back through scan inputs and lockup latches to the scan-in pad
+  set traced {}
+  set inst $last
+  set scan_in [pad_core_net "adc_data\[$chain\]" p2c]
+  while { [llength $traced] <= [llength $flops] } {
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_sdfrbpq_* $master] } {
+      set traced [linsert $traced 0 [$inst getName]]
+      set net [through_buffers [[$inst findITerm SCD] getNet]]
+    } elseif { $master == "sg13g2_dllrq_1" } {
+      set reset_driver [net_driver_inst [[$inst findITerm RESET_B] getNet]]
+      if { $reset_driver == "" || [[$reset_driver getMaster] getName] != "sg13g2_tiehi" } {
+        lappend chain_faults "chain $chain: lockup [$inst getName] reset not tied high"
+      }
+      set net [through_buffers [[$inst findITerm D] getNet]]
+    } else {
+      lappend chain_faults "chain $chain: [$inst getName] ($master) in the chain"
+      break
+    }
+    if { $net == $scan_in } {
+      break
+    }
+    set inst [net_driver_inst $net]
+    if { $inst == "" } {
+      lappend chain_faults "chain $chain: scan input of [lindex $traced 0] undriven"
+      break
+    }
+  }
+  if { $traced != $flops } {
+    lappend chain_faults "chain $chain: traced [llength $traced] flops, listed [llength $flops], or in another order"
+  }
+  if { [regexp {sync_meta|rst_meta} [lindex $flops end]] } {
+    lappend chain_faults "chain $chain ends on the first stage of a synchronizer"
+  }
+  lappend chain_lengths [llength $flops]
+}
+if { [llength $chain_lengths] == 8 && [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1 } {
+  lappend chain_faults "unequal lengths"
+}
+if { [llength $chain_lengths] != 8 } {
+  lappend chain_faults "[llength $chain_lengths] chains traced"
+}
+result scan_chains [expr { [llength $chain_faults] == 0 }] \
+  "lengths $chain_lengths; faults: [lrange $chain_faults 0 4]"
+
 # every supply pin on a supply net, and the core grid in one piece
 set loose {}
 foreach inst [$block getInsts] {

@@ -7,39 +7,62 @@ netlist=$(realpath "$1")
 chain_list=$(realpath "$2")
 work=$(realpath -m "${3:-$root/build/scan_flush}")
 threads=${THREADS:-3}
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-io=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+libs=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
-# shift cycles per chain: lockup latches and falling-edge flops take none
+# shift cycles per chain: lockup latches take none
 plusargs=$(awk '!/^#/ && $5 == "flop" { count[$1]++ }
   END { for (chain in count) printf "+chain%d=%d ", chain, count[chain] }' "$chain_list")
 echo "chain lengths: $plusargs"
 
-# bond pads carry no logic
-cat > "$work/bondpad.v" <<'STUB'
+# cell models
+# The kit's Verilog flops read their pins through the delayed nets of $setuphold, which
+# Verilator drops with the specify block, so those flops never change. The models are
+# built from the Liberty functions instead, with the clock gate, which Liberty gives only
+# as a state table, written out here.
+yosys -q -p "read_liberty -ignore_miss_func $libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty -ignore_miss_func $libs/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+  write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 || {
+  cat "$work/cells.log"
+  echo FAIL
+  exit 1
+}
+cat > "$work/clock_gate.v" <<'MODEL'
+module sg13g2_slgcp_1 (input GATE, input SCE, input CLK, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+MODEL
+
+# pad ring cells without signal pins, and the bond pads
+awk '/^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(\);/ { print $1 }' "$netlist" | sort -u | while read -r master; do
+  grep -q "^module $master(" "$work/cells.v" || echo "module $master; endmodule"
+done > "$work/empty.v"
+cat >> "$work/empty.v" <<'MODEL'
 module bondpad_70x70 (input pad);
 endmodule
-STUB
+MODEL
 
-# the pad models declare pad as inout, which Verilator refuses on an input port
-sed 's/^ input /  inout /' "$netlist" > "$work/netlist.v"
-
-srams="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+srams="$libs/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+srams="$srams $libs/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 for macro in $(grep -o 'RM_IHPSG13_[0-9A-Za-z_]*' "$netlist" | sort -u); do
-  srams="$srams $sram/$macro.v"
+  srams="$srams $libs/sg13g2_sram/verilog/$macro.v"
 done
 
+# The shift itself takes under a second, so the C++ is compiled without optimization, which
+# cuts the build to about a third.
+start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_flush_tb \
-  -j "$threads" --build-jobs "$threads" -Mdir "$work/obj" -o scan_flush \
-  "$root/tests/scan_flush_tb.v" "$work/netlist.v" \
-  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$io/sg13g2_io.v" $srams \
-  "$root/tb/nerine_analog_model.v" "$work/bondpad.v" > "$work/build.log" 2>&1 || {
+  -j "$threads" --build-jobs "$threads" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+  -Mdir "$work/obj" -o scan_flush \
+  "$root/tests/scan_flush_tb.v" "$netlist" "$work/cells.v" "$work/clock_gate.v" "$work/empty.v" \
+  $srams "$root/tb/nerine_analog_model.v" > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log"
   echo FAIL
   exit 1
 }
+echo "built in $(($(date +%s) - start)) s"
 
 "$work/obj/scan_flush" $plusargs | tee "$work/flush.log"
 grep -qx PASS "$work/flush.log"

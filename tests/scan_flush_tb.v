@@ -4,7 +4,6 @@ module scan_flush_tb;
 
   localparam PERIOD = 40;
   localparam CHAINS = 8;
-  localparam MARGIN = 48;
 
   reg         core_clk;
   reg         rst_n;
@@ -38,27 +37,26 @@ module scan_flush_tb;
     .ul_clk   (ul_clk)
   );
 
-  integer length [0:CHAINS-1];
-  integer longest;
-  integer cycles;
-  integer cycle;
-  integer chain;
-  integer errors;
-  integer checked;
-  reg     expected;
+  integer    length         [0:CHAINS-1];
+  integer    errors         [0:CHAINS-1];
+  reg [31:0] sent_state     [0:CHAINS-1];
+  reg [31:0] received_state [0:CHAINS-1];
+  integer    longest;
+  integer    cycles;
+  integer    cycle;
+  integer    chain;
+  integer    total_errors;
+  integer    checked;
+  integer    reported;
 
-  // 0011 repeated, with a per-chain marker in the first sixteen bits
-  function pattern;
-    input integer chain_index;
-    input integer bit_index;
-    reg [15:0] marker;
+  // xorshift32, one stream a chain
+  function [31:0] next_state;
+    input [31:0] state;
+    reg   [31:0] value;
     begin
-      marker = 16'hB38D ^ (16'h1F0 << chain_index);
-      if (bit_index < 16) begin
-        pattern = marker[bit_index];
-      end else begin
-        pattern = bit_index[1];
-      end
+      value = state ^ (state << 13);
+      value = value ^ (value >> 17);
+      next_state = value ^ (value << 5);
     end
   endfunction
 
@@ -68,18 +66,21 @@ module scan_flush_tb;
   end
 
   initial begin
-    longest = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      length[chain] = -1;
+      length[chain] = 0;
+      errors[chain] = 0;
+      sent_state[chain] = 32'h9E3779B9 ^ (32'h01000193 * (chain + 1));
+      received_state[chain] = sent_state[chain];
     end
-    if (!$value$plusargs("chain0=%d", length[0])) length[0] = -1;
-    if (!$value$plusargs("chain1=%d", length[1])) length[1] = -1;
-    if (!$value$plusargs("chain2=%d", length[2])) length[2] = -1;
-    if (!$value$plusargs("chain3=%d", length[3])) length[3] = -1;
-    if (!$value$plusargs("chain4=%d", length[4])) length[4] = -1;
-    if (!$value$plusargs("chain5=%d", length[5])) length[5] = -1;
-    if (!$value$plusargs("chain6=%d", length[6])) length[6] = -1;
-    if (!$value$plusargs("chain7=%d", length[7])) length[7] = -1;
+    if (!$value$plusargs("chain0=%d", length[0])) length[0] = 0;
+    if (!$value$plusargs("chain1=%d", length[1])) length[1] = 0;
+    if (!$value$plusargs("chain2=%d", length[2])) length[2] = 0;
+    if (!$value$plusargs("chain3=%d", length[3])) length[3] = 0;
+    if (!$value$plusargs("chain4=%d", length[4])) length[4] = 0;
+    if (!$value$plusargs("chain5=%d", length[5])) length[5] = 0;
+    if (!$value$plusargs("chain6=%d", length[6])) length[6] = 0;
+    if (!$value$plusargs("chain7=%d", length[7])) length[7] = 0;
+    longest = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (length[chain] < 1) begin
         $display("FAIL: no length for chain %0d", chain);
@@ -89,44 +90,55 @@ module scan_flush_tb;
         longest = length[chain];
       end
     end
-    cycles = longest + MARGIN;
 
-    // reset, then a few capture cycles so that the clock switch opens its gate
+    // every chain takes in a longest chain's worth of its stream and gives it all back
+    cycles = 2 * longest;
+
+    // reset in test mode, where rst_n reaches every flop directly
     test_mode = 1'b1;
     scan_en = 1'b0;
     rst_n = 1'b0;
     adc_data = 16'd0;
     repeat (4) @(negedge core_clk);
     rst_n = 1'b1;
-    repeat (12) @(negedge core_clk);
-    scan_en = 1'b1;
+    repeat (2) @(negedge core_clk);
 
-    errors = 0;
+    // shift
+    scan_en = 1'b1;
     checked = 0;
+    reported = 0;
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        adc_data[chain] = pattern(chain, cycle);
+        adc_data[chain] = sent_state[chain][31];
+        sent_state[chain] = next_state(sent_state[chain]);
       end
       #(PERIOD / 2 - 1);
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        if (cycle >= length[chain]) begin
-          expected = pattern(chain, cycle - length[chain]);
+        if (cycle >= length[chain] && cycle < length[chain] + longest) begin
           checked = checked + 1;
-          if (ul_data[chain] !== expected) begin
-            errors = errors + 1;
-            if (errors <= 10) begin
+          if (ul_data[chain] !== received_state[chain][31]) begin
+            errors[chain] = errors[chain] + 1;
+            if (reported < 10) begin
+              reported = reported + 1;
               $display("chain %0d bit %0d: ul_data %b, expected %b", chain,
-                       cycle - length[chain], ul_data[chain], expected);
+                       cycle - length[chain], ul_data[chain], received_state[chain][31]);
             end
           end
+          received_state[chain] = next_state(received_state[chain]);
         end
       end
       @(negedge core_clk);
     end
 
-    $display("scan flush: %0d chains, longest %0d cycles, %0d bits compared, %0d errors",
-             CHAINS, longest, checked, errors);
-    if (errors == 0 && checked > 0) begin
+    total_errors = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      $display("chain %0d: %0d cycles, %0d bits compared, %0d errors", chain, length[chain],
+               longest, errors[chain]);
+      total_errors = total_errors + errors[chain];
+    end
+    $display("scan flush: %0d chains, %0d shift cycles, %0d bits compared, %0d errors", CHAINS,
+             cycles, checked, total_errors);
+    if (total_errors == 0 && checked == CHAINS * longest) begin
       $display("PASS");
       $finish;
     end else begin

@@ -1,0 +1,117 @@
+Layout checks
+=============
+
+Two targets of the specification are measured on the final layout by the project's own scripts,
+because the sign-off command does not cover them: the width and spacing of the core clock trunk,
+and the spacing beside wide TopMetal2 lines. Each script prints its figures and the worst case
+found, and exits non-zero on a breach or when it cannot take the measurement.
+
+Core clock trunk
+----------------
+
+The trunk is every net from the ``p2c`` pin of the ``core_clk`` pad to the input of the first
+clock buffer (``core_clk_trunk``, ``sg13g2_buf_16``), including any net behind a repair buffer
+(``wire``) that timing repair has put in ahead of it. The pad is found from the ``core_clk`` port.
+Each trunk net must have exactly one load, and the walk stops at the ``core_clk_trunk`` buffer.
+Buffers after it, such as a repair buffer on its output, belong to the clock tree and are not
+measured.
+
+The trunk must run on Metal5 or TopMetal1 at twice the minimum width and spacing of the
+technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - LEF width (um)
+     - LEF spacing (um)
+     - trunk width (um)
+     - trunk spacing (um)
+   * - Metal5
+     - 0.20
+     - 0.21
+     - 0.40
+     - 0.42
+   * - TopMetal1
+     - 1.64
+     - 1.64
+     - 3.28
+     - 3.28
+
+The Metal5 spacing is the smallest entry of the layer's spacing table. The script reads both
+minima from the database, so the table only restates them.
+
+The pad pin lies on Metal2 and Metal3 at the inner edge of the pad, and the buffer pin on Metal1
+in the first row, about 43 um further north. The route therefore needs a via stack and a short
+vertical step at each end. A wire on any other layer is accepted as pin access only when it lies
+within 50 um of a trunk pin, and at least 80% of the trunk's wire length must be on Metal5 or
+TopMetal1. The length of a segment is its long side less its width.
+
+The checks are:
+
+- the trunk can be traced from the pad to the buffer, every trunk net is routed, and a trunk
+  shape overlaps every trunk pin on one of the pin's layers,
+- the share of the wire length on Metal5 or TopMetal1, and the reach of every lower-layer wire
+  from its nearest trunk pin,
+- the width of every Metal5 and TopMetal1 segment (via pads and patches are excepted),
+- the distance from every trunk shape on Metal5 or TopMetal1, via pads and patches included, to
+  every other shape on the same layer within 5 um: wires, vias and patches of other nets, supply
+  wires and vias, pins and obstructions of instances, block obstructions, ports and metal fill.
+
+Distances are Euclidean between rectangles, so a corner counts as well as a side. Patches (``RECT``
+in DEF) are read from the wire's own operand list, because the database's path iterator skips
+them. The script reads an OpenDB database, or a DEF when the flow's ``TECH_LEF``, ``SC_LEF`` and
+``ADDITIONAL_LEFS`` are set in the environment::
+
+   CHECK_DB=build/nerine/results/ihp-sg13g2/nerine/base/6_final.odb \
+     openroad -no_init -no_splash -exit scripts/check_clock_trunk.tcl
+
+It takes about 45 s on the full die. The last line is ``clock trunk check: PASS`` or
+``clock trunk check: FAIL``.
+
+TopMetal2 spacing
+-----------------
+
+A TopMetal2 line wider than 5 um must keep 5 um from any TopMetal2 shape that runs beside it over
+a parallel length of more than 50 um (the kit's recommended rule TM2.bR). Power straps, rings and
+pad connections are included. The rule applies whether or not the neighbour is wide itself.
+
+The script flattens layer 134 of the final stream and merges the drawing (134/0), pin (134/2) and
+filler (134/22) datatypes, since all three are metal on the mask. The die has no inductor, so no
+region is excluded. The wide parts are found by an opening of 2.5 um (shrink, then grow), which
+keeps exactly the parts wider than 5 um. The gaps under 5 um between any metal and a wide part are
+then found edge to edge, measured square to the edges. The pieces of one gap are merged before its
+length is taken, so that a neighbour whose edge is broken by a joining shape still counts as one
+run. Gap area covered by metal is removed, and a piece that does not touch a wide part lies behind
+a nearer shape and is dropped. A gap whose merged length exceeds 50 um is a breach.
+
+Shielding is off in the edge search. With shielding on, the coincident edges of a wide part and
+its own metal hide the gap between two wide lines. The kit's own rule deck, run with the rule
+enabled, passes two 10 um lines 3 um apart over 100 um for this reason.
+
+The script runs with the KLayout Python module::
+
+   $PYTHON_EXE scripts/check_tm2_spacing.py build/nerine/results/ihp-sg13g2/nerine/base/6_final.gds
+
+It reads the 2.8 mm die in about 4 s. The stream must have a single top cell, or the cell is named
+with ``--cell``. The last line is ``TopMetal2 spacing check: PASS`` or
+``TopMetal2 spacing check: FAIL``.
+
+Exit status
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - clock trunk check
+     - TopMetal2 spacing check
+   * - 0
+     - trunk within the rule
+     - no breach
+   * - 1
+     - breach, or the trunk cannot be found or measured
+     - breach
+   * - 2
+     -
+     - stream unreadable, TopMetal2 drawing layer missing or empty, or no single top cell

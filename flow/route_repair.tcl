@@ -1,0 +1,67 @@
+# Slew, capacitance, setup and hold repair on global route parasitics
+# The stock repair here keeps each cell's footprint, so the flow runs its own with free sizing,
+# then legalization and an incremental route of the nets that changed. Without the design repair
+# the long nets to the northwest block went unbuffered and lost 2 to 3 ns once routed and
+# extracted (B_ADDR, A_BIST_MEN at -3.25 ns, slow corner). Buffer removal stays off, since it
+# takes out the hold buffers of the tree stage.
+# Hold is repaired again here because the routed clock branches differ from the placement
+# estimate: a branch whose buffer the legalizer put into a memory pin channel reaches its sinks
+# round the block, since no layer crosses the memories north to south (0.4 to 0.9 ns at the fast
+# corner). The clock routes must not change after this repair, so it runs in the incremental
+# session of the global route and not in a session of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Each repair legalizes its buffers as it goes, within 500 sites and 100 rows. A long-wire buffer
+# that lands over the middle of a memory block flush with the core edge is farther than that from
+# any free row (wire7618 at y = 2419 um over the northwest block stopped the design repair with
+# DPL-0036), so the flow legalizes with a wider reach and lets the repair go on.
+proc repair_with_reach { args } {
+  for { set round 1 } { $round <= 5 } { incr round } {
+    if { ![catch { {*}$args } message] } {
+      return
+    }
+    if { ![string match *DPL-0036* $message] || $round == 5 } {
+      error $message
+    }
+    utl::warn FLW 61 "[lindex $args 0] round $round stopped in legalization, legalized with a wider reach"
+    detailed_placement -max_displacement {3000 500}
+  }
+}
+repair_with_reach repair_design -verbose
+repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 -verbose
+
+# Hold repair with the global route's parasitics on every net that it leaves alone, the clock
+# nets above all, and the placement estimate on the nets that it changes. With the router's
+# parasitics throughout, each buffer rerouted its nets and the repair managed ten moves a minute
+# on 684 endpoints. The router's RC is the same at both corners, so one SPEF serves both.
+estimate_parasitics -global_routing
+set routed_parasitics $::env(RESULTS_DIR)/5_1_grt_repair.spef
+write_spef $routed_parasitics
+estimate_parasitics -placement
+read_spef $routed_parasitics
+report_worst_slack -min
+repair_with_reach repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+global_route -start_incremental
+detailed_placement -max_displacement {3000 500}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Antennas come last: timing repair after them stops with EST-0104 (inconsistent parasitics
+# state). The margin leaves room for the detailed router's own wiring, since the filler cells
+# leave no space for diodes after it.
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+source $::env(FLOW_SCRIPTS)/trunk_guides.tcl

@@ -1,0 +1,47 @@
+#!/bin/bash
+# the full sign-off run on the final layout, then the project's own checks
+# usage: scripts/signoff.sh   (after make final; prints a pass/fail line for each step)
+set -u
+cd "$(dirname "$0")/.."
+
+final=build/nerine/final
+cores=${NUM_CORES:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "pass: $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL: $name"
+    fi
+}
+
+# every check of the command, both modes, every corner
+step signoff signoff run signoff/nerine.toml --record -j "$cores"
+
+# supply EM at the workload's power from the run's current files
+step em python3 scripts/em_check.py --ir build/signoff/nerine/ir --def "$final/6_final.def"
+
+# utilization, keep-outs, pin sides and macro orientation on the placed design
+step floorplan make --no-print-directory check-floorplan
+
+# four-state reset of the final netlist
+step reset_xcheck env OUT=build/reset_xcheck_final scripts/reset_xcheck.sh "$final/6_final.v"
+
+# a pattern through every scan chain of the final netlist
+step scan_flush scripts/scan_flush.sh "$final/6_final.v" "$final/scan_chains.txt" build/scan_flush_final
+
+# core clock trunk on the routed database, TopMetal2 spacing in the stream
+step clock_trunk env CHECK_DB="$final/6_final.odb" openroad -no_init -no_splash -exit scripts/check_clock_trunk.tcl
+step tm2_spacing "${PYTHON_EXE:-python3}" scripts/check_tm2_spacing.py "$final/6_final.gds"
+
+echo "signoff scripts: $passed passed, $failed failed${failures:+ (}${failures# }${failures:+)}"
+[ "$failed" -eq 0 ]
