@@ -23,6 +23,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "nerine_analog"
 lef = "views/nerine_analog.lef"
+gds = "build/nerine/final/nerine_analog.gds"
 lib = { slow = "views/nerine_analog_slow.lib", typical = "views/nerine_analog_typ.lib", fast = "views/nerine_analog_fast.lib" }
 model = ["tb/nerine_analog_model.v"]
 
