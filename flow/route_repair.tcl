@@ -36,12 +36,14 @@ repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -r
 # Hold repair with the global route's parasitics on every net that it leaves alone, the clock
 # nets above all, and the placement estimate on the nets that it changes. With the router's
 # parasitics throughout, each buffer rerouted its nets and the repair managed ten moves a minute
-# on 684 endpoints. The router's RC is the same at both corners, so one SPEF serves both.
-estimate_parasitics -global_routing
-set routed_parasitics $::env(RESULTS_DIR)/5_1_grt_repair.spef
-write_spef $routed_parasitics
+# on 684 endpoints. The router's parasitics are written for each corner and read back over the
+# placement estimate.
+set routed_parasitics $::env(RESULTS_DIR)/5_1_grt_repair
+estimate_parasitics -global_routing -spef_file $routed_parasitics.spef
 estimate_parasitics -placement
-read_spef $routed_parasitics
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${routed_parasitics}_$corner.spef
+}
 report_worst_slack -min
 repair_with_reach repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

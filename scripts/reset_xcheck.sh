@@ -30,6 +30,12 @@ if [ -n "${LANES:-}" ]; then
   defines+=(-DNERINE_LANES="$LANES")
 fi
 
+# bond pads carry no logic and have no model in the kit
+cat > "$out/bondpad.v" <<'MODEL'
+module bondpad_70x70 (input pad);
+endmodule
+MODEL
+
 log=$out/$name.log
 if ! iverilog -g2012 -o "$out/$name.vvp" -s reset_xcheck_tb -Irtl "${defines[@]}" \
     $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -39,7 +45,7 @@ if ! iverilog -g2012 -o "$out/$name.vvp" -s reset_xcheck_tb -Irtl "${defines[@]}
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
-    tb/nerine_analog_model.v "${sources[@]}" tests/reset_xcheck_tb.v > "$log" 2>&1; then
+    tb/nerine_analog_model.v "$out/bondpad.v" "${sources[@]}" tests/reset_xcheck_tb.v > "$log" 2>&1; then
   grep -v "sorry: ifnone" "$log"
   echo "RESET XCHECK FAIL: $name does not compile"
   exit 1
