@@ -132,8 +132,10 @@ check-floorplan:
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
+# a picture of a stage's layout: make layout-picture PICTURE_STAGE=3_place
+PICTURE_STAGE ?= 6_final
 layout-picture:
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(BUILD)/nerine_placed.png \
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_PNG=$(BUILD)/nerine_$(PICTURE_STAGE).png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(ROOT)/flow/layout_picture.tcl
 
 clean:

@@ -1,14 +1,14 @@
-# Slew, capacitance, setup and hold repair on global route parasitics
+# Slew, capacitance and setup repair on global route parasitics
 # The stock repair here keeps each cell's footprint, so the flow runs its own with free sizing,
 # then legalization and an incremental route of the nets that changed. Without the design repair
 # the long nets to the northwest block went unbuffered and lost 2 to 3 ns once routed and
 # extracted (B_ADDR, A_BIST_MEN at -3.25 ns, slow corner). Buffer removal stays off, since it
 # takes out the hold buffers of the tree stage.
-# Hold is repaired again here because the routed clock branches differ from the placement
-# estimate: a branch whose buffer the legalizer put into a memory pin channel reaches its sinks
-# round the block, since no layer crosses the memories north to south (0.4 to 0.9 ns at the fast
-# corner). The clock routes must not change after this repair, so it runs in the incremental
-# session of the global route and not in a session of its own.
+# Hold is not repaired here. The routed clock branches differ from the placement estimate by up
+# to 0.9 ns at the fast corner, because a branch whose buffer the legalizer put into a memory pin
+# channel reaches its sinks round the block, and a hold pass on the router's parasitics either
+# crawled (ten moves a minute), crashed in the incremental route that followed, or stopped on
+# setup (RSZ-0064 at -1.725 ns). The cure is in the tree, not in hold buffers.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -32,20 +32,6 @@ proc repair_with_reach { args } {
 }
 repair_with_reach repair_design -verbose
 repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 -verbose
-
-# Hold repair with the global route's parasitics on every net that it leaves alone, the clock
-# nets above all, and the placement estimate on the nets that it changes. With the router's
-# parasitics throughout, each buffer rerouted its nets and the repair managed ten moves a minute
-# on 684 endpoints. The router's parasitics are written for each corner and read back over the
-# placement estimate.
-set routed_parasitics $::env(RESULTS_DIR)/5_1_grt_repair
-estimate_parasitics -global_routing -spef_file $routed_parasitics.spef
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner ${routed_parasitics}_$corner.spef
-}
-report_worst_slack -min
-repair_with_reach repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 global_route -start_incremental
 detailed_placement -max_displacement {3000 500}

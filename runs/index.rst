@@ -81,3 +81,21 @@ judged. Area is standard-cell area.
      - 0
      - 0.923
      - Route trial past the global-route gate
+   * - global route after the RTL and flow changes, first tries
+     - global route
+     - -12.16 (before repair)
+     -
+     - -2.08 (before repair)
+     - 0
+     -
+     -
+     - Repair at global route
+   * - scan shift simulation
+     - clock-tree netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scan shift simulation

@@ -17,41 +17,52 @@ analog corner's black box in the northeast and the logic in the L around them.
 
 ## Status
 
-The design is **not signed off**. Closed: the specification, the reference model, the RTL at
-full size with `LANES` = 2 chosen from the cell count, the bench (passing on RTL, with coverage and
-mutants), the constraints of both modes, and the flow through placement with timing within 5% of
-the period at the slow corner, and the project's four-state reset simulation
-(`scripts/reset_xcheck.sh`, passing on the RTL and the synthesized netlist). Open: scan chains
-are stitched by `flow/scan_stitch.tcl` on a copy of the placed database but not yet in the flow,
-and the shift simulation (`scripts/scan_flush.sh`) reads every scan output stuck at 0, cause not
-yet found; the port-B clock switch stops its clock in test mode until a capture cycle opens it,
-which the RTL should fix; the clock trees are built on trial and global routing ends with no
-overflow (see the run log), but detailed routing, fill, seal ring, GDS and the full sign-off run
-are still to come, as are the trunk and TopMetal2 scripts. The EM script (`scripts/em_check.py`) is written and tested on its
-own inputs only. Gate-level simulation of the synthesized netlist passes every run. Every layout, power,
-IR, EM, DRC and LVS target below is therefore still open. The figures come from commit
-`dc4e8db`, measured by `make ci` on a clean checkout.
+The design is **not signed off**. The RTL is frozen at commit `cb9d9c3` (see RTL freeze below).
+
+Closed: the specification, the reference model, the RTL at full size with `LANES` = 2 chosen from
+the cell count, the bench (passing on RTL, with coverage and mutants), the constraints of both
+modes, the flow through placement, scan chains stitched in the flow and checked by the floorplan
+check, the shift simulation of every chain (`scripts/scan_flush.sh`), the four-state reset
+simulation (`scripts/reset_xcheck.sh`), and the scripts for the clock trunk
+(`scripts/check_clock_trunk.tcl`), TopMetal2 spacing (`scripts/check_tm2_spacing.py`) and EM
+(`scripts/em_check.py`), each seen to fail on a bad input. The flow now runs on to global route,
+detailed route, the stream with seal ring, the analog corner's abstract and fill in tiles, and
+`make signoff` runs the sign-off command and the project's scripts on the result.
+
+Open: timing after global route misses by -3.22 ns (setup, slow) and -2.09 ns (hold, fast), so the
+first full pass was taken past the flow's own gate (`ROUTE_GATE_SETUP_NS=-5 ROUTE_GATE_HOLD_NS=-3`
+on the command line) to find every remaining miss. The causes are known and recorded in the run
+log: clock branches whose buffers the legalizer put into a memory pin channel reach their sinks
+round the block, and synthesis merged the per-memory write registers into one set that drives
+both blocks. The results of the first full pass are in the run log and in `signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit `cb9d9c3`, whose last change added the port-B test clock
+mux. Line and branch coverage is 99.5% / 99.4% (`signoff run --only coverage`, bar 90%) and the
+mutant bars are met. Later RTL changes need a reason from a report, a review or a failing test;
+the merged write registers above are such a reason and are still open.
+
+Figures below come from commit `cb9d9c3` (CI: `make ci` on a clean checkout, 6 passed, 0 failed)
+and from the flow runs named in the table.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | `signoff --only bench`, workload run |
-| bench runs on RTL | all pass | 9 of 9 | `signoff --only bench` |
-| workload, lines and arming runs at `LANES` 3 and 4 | pass | pass | `scripts/bench_lanes.sh 3`, `scripts/bench_lanes.sh 4` |
-| mutants caught, all modules | at least 85% of 30 | 28 of 30 (93%) | `signoff --only mutants` |
-| mutants caught, control logic | at least 70% of 20 | 17 of 20 (85%) | `signoff --only mutants` |
-| gate-level simulation of the synthesized netlist | every run passes | 9 of 9 items (final netlist not built yet) | `signoff --only gatesim` |
-| no control output unknown after reset (Icarus, four-state) | pass | pass on RTL and synthesized netlist | `scripts/reset_xcheck.sh` |
-| line and branch coverage | at least 90% | 99.5% / 99.4% | `signoff --only coverage` |
-| cells (synthesized, buffers, pads and macros aside) | ceiling 64,000 | 44,681 | `make synth` (synthesis report) |
-| placed standard cells | about 32,000 planned, corrected to the count | 51,989 (5,731 buffers, 6,969 scan flops) | `make place` |
-| utilization of the free area | 52% | 52.8% (0.858 mm2 of cells in 1.625 mm2) | `make check-floorplan` |
-| placed setup WNS, slow corner, OCV and uncertainty in | no worse than -0.5 ns | -0.25 ns (TNS -0.40 ns) | `make place` |
-| constraints (sdc, constrained, exceptions) | pass | pass | `signoff run --early` on the placed database |
-| setup and hold at every corner and mode after routing | no negative slack | open | not yet routed |
-| static IR drop at the workload's power | 1.6% per rail | open | not yet routed |
-| supply EM at the workload's power | 40% of the DC limit | open | not yet routed |
-| core clock trunk | double width and spacing on Metal5 | open | not yet routed |
-| DRC and LVS | clean | open | no GDS yet |
+| line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | `make ci`, workload run |
+| bench runs on RTL | all pass | 9 of 9 (14 items) | `make ci` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | pass | `make ci` |
+| line and branch coverage | at least 90% | 99.5% / 99.4% | `make ci` |
+| placed standard cells | about 32,000 planned, corrected to the count | 51,501 before the tree, 54,839 after global route repair | `make place`, stage report at global route |
+| utilization of the free area | 52% | 52.9% (0.859 mm2 of cells in 1.625 mm2) | `make check-floorplan` |
+| scan chains | eight of equal length, scan-in `adc_data[7:0]`, scan-out `ul_data[7:0]` | 7 x 871 + 870 flops, 9 lockup latches; traced pad to pad | `make check-floorplan` |
+| scan shift through every chain | no mismatch | pass on the placed and clock-tree netlists | `scripts/scan_flush.sh` |
+| no control output unknown after reset (Icarus, four-state) | pass | pass on RTL, synthesized and clock-tree netlists | `scripts/reset_xcheck.sh` |
+| global route overflow | none | 0 (17.1% usage) | `make route` |
+| setup WNS at global route, slow corner | gate -0.5 ns | -3.224 ns (TNS -28.94) | stage report, 5_1_grt slow |
+| hold WNS at global route, fast corner | gate -0.1 ns | -2.087 ns (TNS -276.35) | stage report, 5_1_grt fast |
+| setup and hold at every corner and mode after routing | no negative slack | open | first full pass |
+| static IR drop at the workload's power | 1.6% per rail | open | first full pass |
+| supply EM at the workload's power | 40% of the DC limit | open | first full pass |
+| core clock trunk | double width and spacing on Metal5 | open | first full pass |
+| DRC and LVS | clean | open | first full pass |
 
 ## Using it
 
@@ -67,7 +78,9 @@ into the repository.
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, ADC input registers, routing layers, scan flops, supplies, TopMetal2 spacing, SDC names and unconstrained endpoints on the placed design |
 | `make lint` | Verilator lint of the RTL with the kit's models |
 | `scripts/bench_lanes.sh N` | builds the bench at `LANES` = N and runs the workload, lines and arming runs |
-| `make cts`, `make route`, `make final` | the later stages (in development, not yet run to the end) |
+| `make cts`, `make route`, `make final` | the later stages; `make route` stops at its own gate unless the gate is widened on the command line |
+| `make signoff` | the release run: the flow to the filled stream, `signoff run signoff/nerine.toml --record` and the project's scripts (`scripts/signoff.sh`) |
+| `make layout-picture PICTURE_STAGE=6_final` | a picture of a stage's layout |
 | `python3 model/gen_cases.py` | regenerates the bench's expected packets in `tests/cases` |
 
 `build/` holds every generated file and is never committed.
