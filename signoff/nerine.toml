@@ -80,6 +80,12 @@ name = "ul_clk"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# lockup latches of the scan chains, added by the flow
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the scan data for half a cycle where a chain passes from one clock branch to the next"
+
 # scan flops are swapped in by the flow and compared in functional mode
 [[inserted]]
 hold = { scan_en = 0 }
@@ -97,6 +103,41 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizers are bypassed and the tester drives reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_capture.overflow", "u_core.u_adc_capture.rd_gray", "u_core.u_adc_capture.wr_bin[4]", "u_core.u_adc_capture.wr_gray", "u_core.u_cic_comb.core_ready", "u_core.u_config_regs.status_ack_toggle", "u_core.u_downlink_rx.wr_toggle", "u_core.u_line_b_clk_switch.a_allow", "u_core.u_line_b_clk_switch.a_enable", "u_core.u_line_writer.ready_toggle", "u_core.u_uplink_framer.drained_gray", "u_core.u_uplink_framer.status_req_toggle"]
+reason = "two-flop synchronizers: the ADC FIFO's Gray pointers (the top bit of the binary write count is the same register), the drain position's Gray count, request and ready toggles, the overflow toggle, the core-ready level and the port-B clock switch's handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_capture.g_entry[*].word"]
+to = ["u_core.u_frame_align.locked", "u_core.u_frame_align.realign_event", "u_core.u_frame_align.smp_data", "u_core.u_frame_align.smp_frame", "u_core.u_frame_align.smp_slot", "u_core.u_frame_align.smp_valid"]
+reason = "FIFO words are read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_line_writer.ready_overtake", "u_core.u_line_writer.ready_line", "u_core.u_line_writer.ready_length"]
+to = ["u_core.u_uplink_framer.waiting_overtake", "u_core.u_uplink_framer.waiting_line", "u_core.u_uplink_framer.waiting_length"]
+reason = "bundled with the line-ready toggle and held until the next line"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_config_regs.status_bundle"]
+to = ["u_core.u_uplink_framer.snapshot"]
+reason = "held from the status request until the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_downlink_rx.wr_data", "u_core.u_downlink_rx.wr_addr"]
+to = ["u_core.u_config_regs.write_data", "u_core.u_config_regs.write_addr"]
+reason = "register writes held with the write toggle until the core takes them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_line_mem*.b_dout_reg", "u_core.u_mbist.enable_b", "u_core.u_uplink_framer.rd_men", "u_core.u_uplink_framer.rd_addr", "u_core.u_mbist.state", "u_core.u_mbist.element", "u_core.u_mbist.second", "u_core.u_mbist.addr", "u_core.u_link_reset.rst_out"]
+to = ["u_core.u_mbist.line_b_all", "u_core.u_mbist.line_b_any", "u_core.u_uplink_framer.payload_word", "u_core.u_uplink_framer.unit_words", "u_core.u_line_mem*.b_read_done", "u_core.u_line_mem*.b_dout_reg", "u_core.u_line_mem*.u_macro.B_MEN", "u_core.u_line_mem*.u_macro.B_REN", "u_core.u_line_mem*.u_macro.B_ADDR", "u_core.u_line_mem*.u_macro.B_BIST_MEN", "u_core.u_line_mem*.u_macro.B_BIST_REN", "u_core.u_line_mem*.u_macro.B_BIST_WEN", "u_core.u_line_mem*.u_macro.B_BIST_DIN", "u_core.u_line_mem*.u_macro.B_BIST_ADDR"]
+reason = "port B runs on the switched clock, which is link_clk while the framer reads and core_clk while BIST runs; the switch changes over only with the framer stopped and the memories disabled, so each path is used only on the clock it is timed with (generated clocks port_b_link and port_b_core)"
 
 [[crossing]]
 scheme = "static"
