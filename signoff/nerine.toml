@@ -88,9 +88,9 @@ reason = "a lockup latch holds the scan data for half a cycle where a chain pass
 
 # scan flops are swapped in by the flow and compared in functional mode
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "mux-D scan flops replace the plain flops after synthesis"
+reason = "mux-D scan flops replace the plain flops after synthesis, and the chain ends replace the tie cells behind the test-mode select of ul_data; functional mode has test_mode low"
 
 [[crossing]]
 scheme = "reset"
