@@ -99,3 +99,12 @@ judged. Area is standard-cell area.
      -
      -
      - Scan shift simulation
+   * - first full pass (commit 0a50114), gate widened
+     - sign-off run on the filled stream
+     - -5.38 (sign-off, func, slow)
+     - -299.9
+     - -1.06 (sign-off, fast)
+     - 0
+     - 0
+     - 0.921
+     - First full pass

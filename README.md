@@ -9,11 +9,12 @@ in eight two-port SRAMs. Lines leave over a byte-wide uplink with a header and C
 configuration arrives in CRC-8 packets on a nibble-wide downlink. The core runs at 100 MHz,
 `LANES` is 2, and the die is signed off as one flat level, `nerine`.
 
-![placed die](doc/nerine_placed.png)
+![routed die](doc/nerine_routed.png)
 
-The picture shows the placed die: the two blocks of four line memories facing their pin channels
-(southeast and northwest), the two comb memories side by side above the southeast block, the
-analog corner's black box in the northeast and the logic in the L around them.
+The picture shows the routed die of the first full pass: the two blocks of four line memories
+facing their pin channels (southeast and northwest), the two comb memories side by side above the
+southeast block, the analog corner's abstract in the northeast and the logic in the L around
+them.
 
 ## Status
 
@@ -34,7 +35,11 @@ first full pass was taken past the flow's own gate (`ROUTE_GATE_SETUP_NS=-5 ROUT
 on the command line) to find every remaining miss. The causes are known and recorded in the run
 log: clock branches whose buffers the legalizer put into a memory pin channel reach their sinks
 round the block, and synthesis merged the per-memory write registers into one set that drives
-both blocks. The results of the first full pass are in the run log and in `signoff/pending`.
+both blocks. The first full pass reached a filled stream with seal ring, and the sign-off run on it is
+recorded in the run log ("First full pass"), with every miss in `signoff/pending`: timing, slew
+and capacitance, clock skew, 26 antenna nets, and the top-layer limit, which counts the ports'
+bond-pad pins. IR drop, EM, gate-level simulation, equivalence, scan shift, reset, clock trunk and
+TopMetal2 spacing pass on it.
 
 RTL freeze: the RTL is frozen at commit `cb9d9c3`, whose last change added the port-B test clock
 mux. Line and branch coverage is 99.5% / 99.4% (`signoff run --only coverage`, bar 90%) and the
@@ -42,7 +47,8 @@ mutant bars are met. Later RTL changes need a reason from a report, a review or 
 the merged write registers above are such a reason and are still open.
 
 Figures below come from commit `cb9d9c3` (CI: `make ci` on a clean checkout, 6 passed, 0 failed)
-and from the flow runs named in the table.
+and, for the layout, from the first full pass at commit `0a50114`, whose flow files equal the
+later commits' (only the sign-off configuration and documents changed since).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -58,11 +64,18 @@ and from the flow runs named in the table.
 | global route overflow | none | 0 (17.1% usage) | `make route` |
 | setup WNS at global route, slow corner | gate -0.5 ns | -3.224 ns (TNS -28.94) | stage report, 5_1_grt slow |
 | hold WNS at global route, fast corner | gate -0.1 ns | -2.087 ns (TNS -276.35) | stage report, 5_1_grt fast |
-| setup and hold at every corner and mode after routing | no negative slack | open | first full pass |
-| static IR drop at the workload's power | 1.6% per rail | open | first full pass |
-| supply EM at the workload's power | 40% of the DC limit | open | first full pass |
-| core clock trunk | double width and spacing on Metal5 | open | first full pass |
-| DRC and LVS | clean | open | first full pass |
+| detailed routing | no violation | 0 after 8 rounds (28,181 at the first) | `make final` |
+| setup after routing, every mode and corner | no negative slack | -5.38 ns (func, slow), 343 endpoints | sign-off run, first full pass |
+| hold, recovery and removal after routing | no negative slack | hold -1.17 ns (func, slow), -1.06 ns (fast), -3.92 ns (shift); recovery -1.53 ns; removal -4.77 ns (shift) | sign-off run, first full pass |
+| slew, capacitance and fanout | Liberty's and the SDC's limits | 801 pins over slew, 223 over capacitance (slow) | sign-off run, first full pass |
+| antennas | none | 26 nets | sign-off run, first full pass |
+| gate-level simulation, synthesized and final netlists | every run passes | 18 of 18 | sign-off run, first full pass |
+| equivalence of the final netlist (functional mode) | proved | pass | `signoff --only equiv` on the first full pass |
+| static IR drop at the workload's power | 1.6% per rail | 0.40% (VDD), 0.37% (VSS) | sign-off run, first full pass |
+| supply EM at the workload's power | 40% of the DC limit | 32.2% worst wire, 3.4% worst via | `scripts/em_check.py`, first full pass |
+| core clock trunk | double width and spacing on Metal5 | 0.40 um wide, 86% of its length on Metal5, nothing within 5 um | `scripts/check_clock_trunk.tcl`, first full pass |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | pass | `scripts/check_tm2_spacing.py`, first full pass |
+| DRC and LVS | clean | see the run log | sign-off run, first full pass |
 
 ## Using it
 
@@ -97,6 +110,6 @@ into the repository.
 | `flow/`, `Makefile` | the flow on OpenROAD-flow-scripts: pad ring, macro placement, grid, scan, placement and later stages |
 | `views/` | the analog corner's LEF and Liberty |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`) and the review table (`design_review.rst`) |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the review table (`design_review.rst`), fill (`fill.rst`) and the project's layout checks (`layout_checks.rst`) |
 | `runs/` | the run table and the records of runs that decided something |
-| `scripts/` | the floorplan check, the cell count, the ROM generator and the CI script |
+| `scripts/` | the floorplan check, the cell count, the ROM generator, the CI and sign-off scripts, and the project's own checks (scan shift, reset, EM, clock trunk, TopMetal2 spacing) |
