@@ -58,8 +58,8 @@ Sign-off command
      - configuration; passes with the entries now listed (``--only crossings``)
    * - equiv, rtl
      - fail: ``ul_data`` differs
-     - the chain ends feed ``ul_data`` in test mode; equiv passes with ``test_mode`` held low as
-       well (``--only equiv``)
+     - the chain ends feed ``ul_data`` in test mode; with ``test_mode`` held low as well, equiv
+       (6 of 6) and rtl (6 of 6) pass (``--only equiv``, ``--only rtl``, same database)
    * - slack
      - fail: setup -5.38 ns (func, slow), hold -1.17 ns (func, slow) and -1.06 ns (fast),
        recovery -1.53 ns, shift hold -3.92 ns, shift removal -4.77 ns

@@ -70,7 +70,7 @@ later commits' (only the sign-off configuration and documents changed since).
 | slew, capacitance and fanout | Liberty's and the SDC's limits | 801 pins over slew, 223 over capacitance (slow) | sign-off run, first full pass |
 | antennas | none | 26 nets | sign-off run, first full pass |
 | gate-level simulation, synthesized and final netlists | every run passes | 18 of 18 | sign-off run, first full pass |
-| equivalence of the final netlist (functional mode) | proved | pass | `signoff --only equiv` on the first full pass |
+| final netlist against the synthesized netlist and the RTL (functional mode) | proved | pass | `signoff --only equiv`, `--only rtl` on the first full pass |
 | static IR drop at the workload's power | 1.6% per rail | 0.40% (VDD), 0.37% (VSS) | sign-off run, first full pass |
 | supply EM at the workload's power | 40% of the DC limit | 32.2% worst wire, 3.4% worst via | `scripts/em_check.py`, first full pass |
 | core clock trunk | double width and spacing on Metal5 | 0.40 um wide, 86% of its length on Metal5, nothing within 5 um | `scripts/check_clock_trunk.tcl`, first full pass |
