@@ -46,9 +46,10 @@ Sign-off command
      - result
      - cause
    * - lock, design, bench, coverage, mutants, gatesim, size, placement, grid, macros, power,
-       ir, corners, parasitics, sdc, constrained, exceptions
+       ir, lvs, corners, parasitics, sdc, constrained, exceptions
      - pass (gatesim 18 of 18 on the synthesized and final netlists; static drop 0.40% on VDD
-       and 0.37% on VSS, limit 1.6%)
+       and 0.37% on VSS, limit 1.6%; lvs 26 of 26, with the analog abstract, memories and pads
+       as black boxes)
      -
    * - structure
      - fail: 9 lockup latches not listed

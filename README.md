@@ -38,7 +38,7 @@ round the block, and synthesis merged the per-memory write registers into one se
 both blocks. The first full pass reached a filled stream with seal ring, and the sign-off run on it is
 recorded in the run log ("First full pass"), with every miss in `signoff/pending`: timing, slew
 and capacitance, clock skew, 26 antenna nets, and the top-layer limit, which counts the ports'
-bond-pad pins. IR drop, EM, gate-level simulation, equivalence, scan shift, reset, clock trunk and
+bond-pad pins. IR drop, EM, LVS, gate-level simulation, equivalence, scan shift, reset, clock trunk and
 TopMetal2 spacing pass on it.
 
 RTL freeze: the RTL is frozen at commit `cb9d9c3`, whose last change added the port-B test clock
@@ -46,7 +46,8 @@ mux. Line and branch coverage is 99.5% / 99.4% (`signoff run --only coverage`, b
 mutant bars are met. Later RTL changes need a reason from a report, a review or a failing test;
 the merged write registers above are such a reason and are still open.
 
-Figures below come from commit `cb9d9c3` (CI: `make ci` on a clean checkout, 6 passed, 0 failed)
+Figures below come from commit `cb9d9c3` (CI: `make ci` on a clean checkout, 6 passed, 0 failed,
+repeated at `37456a7`)
 and, for the layout, from the first full pass at commit `0a50114`, whose flow files equal the
 later commits' (only the sign-off configuration and documents changed since).
 
@@ -75,7 +76,8 @@ later commits' (only the sign-off configuration and documents changed since).
 | supply EM at the workload's power | 40% of the DC limit | 32.2% worst wire, 3.4% worst via | `scripts/em_check.py`, first full pass |
 | core clock trunk | double width and spacing on Metal5 | 0.40 um wide, 86% of its length on Metal5, nothing within 5 um | `scripts/check_clock_trunk.tcl`, first full pass |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | pass | `scripts/check_tm2_spacing.py`, first full pass |
-| DRC and LVS | clean | see the run log | sign-off run, first full pass |
+| LVS | clean | pass (26 of 26) | sign-off run, first full pass |
+| DRC | clean | see the run log | sign-off run, first full pass |
 
 ## Using it
 
