@@ -46,10 +46,11 @@ Sign-off command
      - result
      - cause
    * - lock, design, bench, coverage, mutants, gatesim, size, placement, grid, macros, power,
-       ir, lvs, corners, parasitics, sdc, constrained, exceptions
+       ir, lvs, drc, corners, parasitics, sdc, constrained, exceptions, goals
      - pass (gatesim 18 of 18 on the synthesized and final netlists; static drop 0.40% on VDD
-       and 0.37% on VSS, limit 1.6%; lvs 26 of 26, with the analog abstract, memories and pads
-       as black boxes)
+       and 0.37% on VSS, limit 1.6%, at 74.05 mW; lvs 26 of 26, with the analog abstract,
+       memories and pads as black boxes; drc 3 of 3 with the kit's main, extra and density rules,
+       0 markers)
      -
    * - structure
      - fail: 9 lockup latches not listed
@@ -80,3 +81,14 @@ Sign-off command
      - fail: 42 nets above Metal5
      - the die's ports, whose pins are the bond pads on TopMetal2; every signal wire is on
        Metal1 to Metal5
+
+The run ended in 46 minutes with ``SIGNOFF FAIL``: 20 checks passed, and equiv, rtl, structure,
+crossings, routing, antenna, slack, clocks and electrical failed. Its figures went to
+``runs/signoff.csv``: die 7.728 mm2, core 4.235 mm2, 0.921 mm2 of cells, 3.79 m of signal wire,
+74.05 mW on the workload, worst setup slack -5.38 ns and worst hold-side slack -4.77 ns (the
+shift-mode removal). Four of the failures were configuration and pass on the same database since
+(structure, crossings, equiv, rtl); the other five stand in ``signoff/pending``.
+
+Not done in this pass: ``make signoff`` as one command from a clean checkout (the stages were run
+by hand with the gate widened, and the project's scripts beside the sign-off run), repair of the
+timing, electrical, clock and antenna misses, and the shift-mode repair in the flow.

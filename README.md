@@ -38,7 +38,7 @@ round the block, and synthesis merged the per-memory write registers into one se
 both blocks. The first full pass reached a filled stream with seal ring, and the sign-off run on it is
 recorded in the run log ("First full pass"), with every miss in `signoff/pending`: timing, slew
 and capacitance, clock skew, 26 antenna nets, and the top-layer limit, which counts the ports'
-bond-pad pins. IR drop, EM, LVS, gate-level simulation, equivalence, scan shift, reset, clock trunk and
+bond-pad pins. IR drop, EM, DRC, LVS, gate-level simulation, equivalence, scan shift, reset, clock trunk and
 TopMetal2 spacing pass on it.
 
 RTL freeze: the RTL is frozen at commit `cb9d9c3`, whose last change added the port-B test clock
@@ -77,7 +77,8 @@ later commits' (only the sign-off configuration and documents changed since).
 | core clock trunk | double width and spacing on Metal5 | 0.40 um wide, 86% of its length on Metal5, nothing within 5 um | `scripts/check_clock_trunk.tcl`, first full pass |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | pass | `scripts/check_tm2_spacing.py`, first full pass |
 | LVS | clean | pass (26 of 26) | sign-off run, first full pass |
-| DRC | clean | see the run log | sign-off run, first full pass |
+| DRC with the kit's main, extra and density rules | clean | pass, 0 markers | sign-off run, first full pass |
+| power on the peak workload | reported | 74.05 mW | sign-off run, first full pass |
 
 ## Using it
 
