@@ -35,20 +35,19 @@ first full pass was taken past the flow's own gate (`ROUTE_GATE_SETUP_NS=-5 ROUT
 on the command line) to find every remaining miss. The causes are known and recorded in the run
 log: clock branches whose buffers the legalizer put into a memory pin channel reach their sinks
 round the block, and synthesis merged the per-memory write registers into one set that drives
-both blocks. The first full pass reached a filled stream with seal ring, and the sign-off run on it is
-recorded in the run log ("First full pass"), with every miss in `signoff/pending`: timing, slew
+both blocks. The first full pass reached a filled stream with seal ring, and the sign-off run on
+it is recorded in the run log ("First full pass"), with every miss in `signoff/pending`: timing, slew
 and capacitance, clock skew, 26 antenna nets, and the top-layer limit, which counts the ports'
-bond-pad pins. IR drop, EM, DRC, LVS, gate-level simulation, equivalence, scan shift, reset, clock trunk and
-TopMetal2 spacing pass on it.
+bond-pad pins. That run ended `SIGNOFF FAIL` (20 checks passed). IR drop, EM, DRC, LVS, gate-level
+simulation, equivalence, scan shift, reset, clock trunk and TopMetal2 spacing pass on it.
 
 RTL freeze: the RTL is frozen at commit `cb9d9c3`, whose last change added the port-B test clock
-mux. Line and branch coverage is 99.5% / 99.4% (`signoff run --only coverage`, bar 90%) and the
-mutant bars are met. Later RTL changes need a reason from a report, a review or a failing test;
+mux. Line and branch coverage is 99.5% / 99.4% (sign-off run of the first full pass, bar 90%) and
+the mutant bars are met. Later RTL changes need a reason from a report, a review or a failing test;
 the merged write registers above are such a reason and are still open.
 
 Figures below come from commit `cb9d9c3` (CI: `make ci` on a clean checkout, 6 passed, 0 failed,
-repeated at `37456a7`)
-and, for the layout, from the first full pass at commit `0a50114`, whose flow files equal the
+repeated at `37456a7`) and, for the layout, from the first full pass at commit `0a50114`, whose flow files equal the
 later commits' (only the sign-off configuration and documents changed since).
 
 | target | specification | measured | from |
@@ -56,12 +55,12 @@ later commits' (only the sign-off configuration and documents changed since).
 | line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | `make ci`, workload run |
 | bench runs on RTL | all pass | 9 of 9 (14 items) | `make ci` |
 | mutants caught | 85% of 30, 70% of 20 in control logic | pass | `make ci` |
-| line and branch coverage | at least 90% | 99.5% / 99.4% | `make ci` |
+| line and branch coverage | at least 90% | 99.5% / 99.4% | `make ci`, sign-off run of the first full pass |
 | placed standard cells | about 32,000 planned, corrected to the count | 51,501 before the tree, 54,839 after global route repair | `make place`, stage report at global route |
 | utilization of the free area | 52% | 52.9% (0.859 mm2 of cells in 1.625 mm2) | `make check-floorplan` |
 | scan chains | eight of equal length, scan-in `adc_data[7:0]`, scan-out `ul_data[7:0]` | 7 x 871 + 870 flops, 9 lockup latches; traced pad to pad | `make check-floorplan` |
-| scan shift through every chain | no mismatch | pass on the placed and clock-tree netlists | `scripts/scan_flush.sh` |
-| no control output unknown after reset (Icarus, four-state) | pass | pass on RTL, synthesized and clock-tree netlists | `scripts/reset_xcheck.sh` |
+| scan shift through every chain | no mismatch | pass on the final netlist (6,968 bits, 0 errors) | `scripts/scan_flush.sh`, first full pass |
+| no control output unknown after reset (Icarus, four-state) | pass | pass on RTL, synthesized and final netlists | `scripts/reset_xcheck.sh`, first full pass |
 | global route overflow | none | 0 (17.1% usage) | `make route` |
 | setup WNS at global route, slow corner | gate -0.5 ns | -3.224 ns (TNS -28.94) | stage report, 5_1_grt slow |
 | hold WNS at global route, fast corner | gate -0.1 ns | -2.087 ns (TNS -276.35) | stage report, 5_1_grt fast |
