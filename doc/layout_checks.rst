@@ -115,3 +115,18 @@ Exit status
    * - 2
      -
      - stream unreadable, TopMetal2 drawing layer missing or empty, or no single top cell
+
+Clock slew
+----------
+
+The constraints set no slew limit on clock paths (no ``set_max_transition -clock_path``), so the
+project has no clock-slew script of its own. Clock slew is judged by the sign-off command's clock
+check at the typical corner (150 ps), which the first full pass missed at five port-B read
+registers (437 ps).
+
+Results on the first full pass
+------------------------------
+
+Both scripts passed on the first routed and filled layout: the trunk runs 276.0 of its 320.7 um
+on Metal5 (86.1%) at 0.400 um, with no other Metal5 shape within 5 um, and no TopMetal2 gap
+breaks the rule.
