@@ -38,15 +38,23 @@ module sram_2p1024x32 (
   wire [31:0] macro_b_dout;
 
   // port a write stage beside the macro pins
+  // Address and data load only for this memory's own writes. Loaded every cycle, the eight
+  // wrappers' registers are equal and synthesis merges them into one set that drives both blocks.
   always @(posedge a_clk or negedge a_rst_n) begin
     if (!a_rst_n) begin
       write_men <= 1'b0;
       write_wen <= 1'b0;
-      write_addr <= 10'd0;
-      write_data <= 32'd0;
     end else begin
       write_men <= a_men;
       write_wen <= a_wen;
+    end
+  end
+
+  always @(posedge a_clk or negedge a_rst_n) begin
+    if (!a_rst_n) begin
+      write_addr <= 10'd0;
+      write_data <= 32'd0;
+    end else if (a_men) begin
       write_addr <= a_addr;
       write_data <= a_din;
     end
