@@ -21,19 +21,20 @@ FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/,config.mk pad_order.tcl pad_ring.tc
 	routing_layers.tcl scan_replace.tcl macro_place.tcl pdn.tcl input_registers.tcl) $(wildcard $(ROOT)/views/*)
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix $(ROOT)/flow/,connect_supplies.tcl place_repair.tcl \
 	place_prepare.tcl read_registers.tcl scan_stitch.tcl)
-CTS_INPUTS = $(PLACE_INPUTS) $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl) \
+CTS_INPUTS = $(PLACE_INPUTS) $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl line_blocks.tcl) \
 	$(ROOT)/constraints/func.sdc
 ROUTE_INPUTS = $(CTS_INPUTS) $(addprefix $(ROOT)/flow/,route.mk route_capacity.tcl route_repair.tcl \
-	trunk_guides.tcl route_fill.tcl)
+	trunk_guides.tcl route_fill.tcl route_antennas.tcl)
 FINAL_INPUTS = $(ROUTE_INPUTS) $(addprefix $(ROOT)/flow/,final.mk tile_fill.py analog_abstract.py) \
 	$(ROOT)/views/nerine_analog.lef
 digest = cat $(1) | sha1sum | cut -d' ' -f1
 changed = $(shell [ "$$($(call digest,$(2)))" = "$$(cat $(BUILD)/$(1).inputs 2>/dev/null)" ] || echo changed)
 keep_digest = mkdir -p $(BUILD) && $(call digest,$(2)) > $(BUILD)/$(1).inputs
 
-# timing, cells and area of a stage at one corner: $(call stage_report,STAGE,CORNER)
+# timing, cells and area of a stage at one corner and mode: $(call stage_report,STAGE,CORNER,MODE)
 stage_report = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl REPORT_STAGE=$(1) CORNERS=$(2) \
-	RUN_LOG_NAME_STEM=report_$(1)_$(2) > /dev/null && grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(2).log
+	REPORT_MODE=$(3) RUN_LOG_NAME_STEM=report_$(1)_$(3)_$(2) > /dev/null && \
+	grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(3)_$(2).log
 
 .PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean
 
@@ -72,9 +73,9 @@ cts: place
 route: cts
 	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)
 	$(ORFS) grt
-	$(call stage_report,5_1_grt,slow)
-	$(call stage_report,5_1_grt,fast)
-	! grep -q "^route gate .*: FAIL" $(LOGS)/report_5_1_grt_slow.log $(LOGS)/report_5_1_grt_fast.log
+	$(call stage_report,5_1_grt,slow,func)
+	$(call stage_report,5_1_grt,fast,func)
+	! grep -q "^route gate .*: FAIL" $(LOGS)/report_5_1_grt_func_slow.log $(LOGS)/report_5_1_grt_func_fast.log
 	$(ORFS) route
 	$(call keep_digest,route,$(ROUTE_INPUTS))
 	mkdir -p $(BUILD)/route
@@ -118,10 +119,11 @@ $(OBJECTS)/sealring.gds: $(ROOT)/flow/config.mk
 		-rd width=$$($(ORFS) -s print-DIE_WIDTH | cut -d' ' -f2) \
 		-rd height=$$($(ORFS) -s print-DIE_HEIGHT | cut -d' ' -f2) -rd output=$@
 
-# one stage at both corners: make stage-report STAGE=4_cts
+# one stage at both corners: make stage-report STAGE=4_cts [MODE=shift]
+MODE ?= func
 stage-report:
-	$(call stage_report,$(STAGE),slow)
-	$(call stage_report,$(STAGE),fast)
+	$(call stage_report,$(STAGE),slow,$(MODE))
+	$(call stage_report,$(STAGE),fast,$(MODE))
 
 # floorplan targets, supplies and constraints on the placed design
 check-floorplan:

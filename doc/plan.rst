@@ -455,8 +455,11 @@ Memories
 Each macro sits behind a wrapper (``sram_sp64x64``, ``sram_2p1024x32``), whose macro instance is
 ``u_macro``. ``A_DLY`` and ``B_DLY`` are tied to 1. The Liberty arcs to ``DOUT`` start only at the
 functional clock pin, so each port's BIST clock pin shares that port's clock net, and BIST reads
-are timed like functional ones. Read data go straight into a flop beside the pin edge. All pins of
-a macro are on one long edge, which faces a channel with logic.
+are timed like functional ones. Read data go straight into a flop beside the pin edge. The write
+address and data of port A are registered in each line-memory wrapper beside the macro's pins, and
+load only for that memory's own writes. Loaded every cycle, the eight wrappers' registers would be
+equal, and synthesis would merge them into one set driving both blocks. All pins of a macro are
+on one long edge, which faces a channel with logic.
 
 Clocks
 ------
@@ -507,6 +510,8 @@ switch and gives port B ``core_clk`` in test mode. The switch's enable flops are
 scan chains and reset to no clock, so without the mux the port-B branch would have no shift clock.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with SCE tied to ``scan_en``.
+Before the tree is built, each gate is placed at the middle of the registers that it clocks, where
+the tree's root for them stands, so that the small gate does not drive a long wire.
 
 ``core_clk`` enters on the south edge. Its first buffer (``core_clk_trunk``, ``sg13g2_buf_16``)
 is placed in the first core row nearest the pad, moved along the row past the line-memory block
@@ -517,6 +522,21 @@ steps between rows of routing cells at its ends. The trees are built from ``sg13
 Liberty's fanout limit of 8 applies to clock nets too. ``adc_clk`` has a small tree at the west
 pads, and ``link_clk`` reaches the downlink receiver, the framer and, through the switch, the eight
 port-B clocks.
+
+Beside the trunk buffer, the clock splits into the core tree's root buffer (``core_clk_root``,
+``sg13g2_buf_16``) and one ``sg13g2_buf_8`` (``core_clk_test``) for each test clock mux. The muxes
+therefore take the core clock ahead of the core tree, and in test mode the adc and link trees and
+port B start at about the core tree's root rather than at one of its leaves. Each mux drives its
+tree through an ``sg13g2_buf_16`` beside it.
+
+No routing layer crosses a line-memory block from north to south, because the macros block
+Metal4 and Metal5 runs east to west, and the southeast block's channel is closed at the core edge.
+The clock pins inside a block (the memories' and those of the registers in its channel) therefore
+take their clock from a buffer of their own at the channel's mouth (``channel_clock``, one for each
+clock net and block), the east mouth for the northwest block and the west mouth for the southeast
+block, and the tree builder gives each a subtree inside the channel. Once the trees are built, a
+clock buffer that the legalizer put inside a block although it serves no pin there is moved out
+to the point between its driver and loads, or to the nearest spot outside the block.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -566,8 +586,10 @@ work with two clocks on one pin, which is why these clocks are made only after i
 
 The ``shift`` constraints define only ``core_clk``, at 40 ns, which reaches every flop through the
 test muxes. They leave ``scan_en`` free and declare no clock groups, so capture paths between the
-three trees are timed for setup and hold as well. Every other input and output, ``rst_n`` included,
-is timed against the ``core_clk`` pin with 10 ns on each side.
+three trees are timed for setup and hold as well. Every other input and output is timed against
+the ``core_clk`` pin with 10 ns on each side. ``rst_n`` reaches every flop past the bypassed
+synchronizers, and the tester changes it only while the clock is stopped, so it is bounded like a
+crossing and has no removal check.
 
 .. list-table:: Timing exceptions
    :header-rows: 1
@@ -585,10 +607,21 @@ is timed against the ``core_clk`` pin with 10 ns on each side.
      - maximum delay of one period, ignoring clock latency, no hold check
      - The reset is asynchronous and the synchronizers retime its release. Recovery and removal
        from each synchronizer output stay timed.
+   * - from ``rst_n``
+     - shift
+     - maximum delay of one period, ignoring clock latency, no hold or removal check
+     - The synchronizers are bypassed in test mode, and the tester changes the reset only while
+       the clock is stopped.
    * - crossings between ``core_clk`` and ``adc_clk`` or ``link_clk``
      - func
      - maximum delay of one period, ignoring clock latency, no hold check
      - The clocks are asynchronous and every crossing is synchronized.
+   * - from ``adc_data[7:0]`` to the SCD pins
+     - func
+     - maximum delay of two periods, ignoring clock latency, no hold check
+     - The scan inputs reach the first flop of each chain at SCD, which is selected only with
+       ``scan_en`` high. The shift mode times these paths, and their hold delay there would not fit
+       in one period after the 5 ns ADC input delay.
    * - ``port_b_link`` with ``core_clk``, ``port_b_core`` with ``link_clk``
      - func
      - as crossings
@@ -607,6 +640,10 @@ leaves ``scan_en`` free as a 0 ns input on ``core_clk``, so that repair sees the
 and bounds it at 40 ns once the tree is built. Repair on the clock tree also leaves the uplink
 outputs unchecked, because the flow times both corners at once there and the forwarded clock's
 latency then mixes them. Sign-off times the uplink one corner at a time.
+
+The flow also gives the paths from ``adc_data[7:0]`` to the SCD pins the hold check of the shift
+mode, which it does not load, against the core clock's latency at each chain's first flop. Other
+hold checks of the shift mode are not repaired by the flow (see the run log).
 
 Resets
 ------
@@ -758,8 +795,9 @@ TopMetal1 in its LEF only.
   southeast corner of the core box. The other sits in the northwest, flush with the north edge and
   reaching into the north arm, 60 um in from the west core edge so that the input flops of the
   northern ADC pads stay beside their pads. Macros have a 20 um halo on the edges without pins and
-  between the two macros of a row. The write bus is registered once per block at its channel,
-  because its eight strips have all their pins on one edge.
+  between the two macros of a row. The write bus fans out once from the line writer to the eight
+  wrappers' write registers, each beside its memory's pins, because the eight strips have all
+  their pins on one edge.
 * The framer sits at the east mouth of the southeast block's channel beside the uplink pads. The
   northwest block's read data leave its wrappers' flops at its channel and cross to the framer.
 * The comb macros lie side by side at the foot of the middle band, one halo above the southeast

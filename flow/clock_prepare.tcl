@@ -19,6 +19,99 @@ foreach out_inst [$block getInsts] {
   }
 }
 
+# clock gates
+# Each gate stands at the middle of the registers that it clocks, where the tree builder puts the
+# root of their tree. Left beside its enable logic, the gate drove the wire to that root itself
+# (160 fF, 1.0 ns slew at the slow corner from the smallest gate cell).
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set loads [[[$inst findITerm GCLK] getNet] getITerms]
+  if { [llength $loads] < 2 } {
+    continue
+  }
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr { $x + $load_x / double([llength $loads] - 1) }]
+    set y [expr { $y + $load_y / double([llength $loads] - 1) }]
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set x [expr { $x - $gate_x / double([llength $loads] - 1) }]
+  set y [expr { $y - $gate_y / double([llength $loads] - 1) }]
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+}
+
+# test clock muxes
+# Each mux drives its tree through a buffer beside it. The tree builder clones a clock cell whose
+# sinks lie in clusters far apart, and its clone of the link clock mux left the core clock input
+# open.
+set clock_muxes {}
+foreach inst [$block getInsts] {
+  if { [string match *clk_mux.u_mux [$inst getName]] } {
+    lappend clock_muxes $inst
+    set output_net [[$inst findITerm X] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$output_net getName] -buffer_cell sg13g2_buf_16 \
+      -buffer_name clock_mux_drive -net_name clock_mux_drive -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+}
+
+# clock entry into the memory pin channels
+# No layer crosses a line memory block north to south (Metal4 is blocked by the macros and Metal5
+# runs east-west), and the southeast block's channel is closed at the core edge. Built over the
+# whole die, the tree put branch buffers over the blocks, the legalizer moved them into the
+# channels, and branches reached sinks outside round the block (0.48 pF, 0.9 ns at the fast
+# corner). Each clock net's sinks inside a block therefore get a buffer of their own at the
+# channel's mouth, and the tree builder gives that net a subtree inside the channel. The buffer is
+# not one of the tree builder's own, since it skips a net that already holds one (CTS-0105).
+source $::env(FLOW_SCRIPTS)/line_blocks.tcl
+set mouth_gap [expr { round(30.0 * $dbu) }]
+set core_box [$block getCoreArea]
+set channel_count 0
+foreach block_box [line_block_boxes] {
+  lassign $block_box bx0 by0 bx1 by1
+  set mouth_y [expr { ($by0 + $by1) / 2 }]
+
+  # the mouth facing the die's middle, or the west one where the block is flush with the core edge
+  if { $bx1 + $mouth_gap < [$core_box xMax] } {
+    set mouth_x [expr { $bx1 + $mouth_gap }]
+  } else {
+    set mouth_x [expr { $bx0 - $mouth_gap }]
+  }
+
+  # clock pins inside the block by net
+  set sinks [dict create]
+  foreach inst [$block getInsts] {
+    if { ![inside_box $block_box {*}[$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" || [$iterm getIoType] != "INPUT" } {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if { $pin == "" || ![get_property $pin is_clock] } {
+        continue
+      }
+      dict lappend sinks [[$iterm getNet] getName] $pin
+    }
+  }
+
+  dict for {net_name pins} $sinks {
+    if { [llength $pins] < 2 } {
+      continue
+    }
+    incr channel_count
+    set entry [insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_16 \
+      -buffer_name channel_clock_$channel_count -net_name channel_clock_$channel_count \
+      -location [list [expr { $mouth_x / double($dbu) }] [expr { $mouth_y / double($dbu) }]]]
+    utl::info FLW 42 "[llength $pins] clock pins of $net_name enter a memory channel through [get_full_name $entry]"
+  }
+}
+
 # core clock trunk
 # The first buffer of the core clock stands in the nearest free row to the south pad, and the
 # trunk from the pad to it runs on Metal5 at twice the width and spacing.
@@ -39,6 +132,37 @@ set buffer [insert_buffer -net [[[$pad findITerm p2c] getNet] getName] -buffer_c
   -location [list [expr { $pin_x / double($dbu) }] [expr { $first_row_y / double($dbu) }]]]
 set buffer [$block findInst [get_full_name $buffer]]
 set trunk [[$buffer findITerm A] getNet]
+
+# test clock feed
+# In test mode the adc and link trees and port B take the core clock through their muxes. Fed from
+# a leaf of the core tree, they took its whole latency on top of their own (3.4 ns of skew between
+# the domains in shift mode, and hold misses at the ADC input flops that their functional setup
+# cannot pay for). The muxes' core inputs therefore take the clock beside the trunk buffer, ahead
+# of the core tree's root buffer, each through a buffer of the tree builder's own list, so that
+# the builder leaves that short net alone (CTS-0105).
+set core_net [[$buffer findITerm X] getNet]
+set test_pins {}
+set core_pins {}
+foreach iterm [$core_net getITerms] {
+  if { [$iterm getIoType] != "INPUT" } {
+    continue
+  }
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if { [lsearch -exact $clock_muxes [$iterm getInst]] >= 0 } {
+    lappend test_pins $pin
+  } else {
+    lappend core_pins $pin
+  }
+}
+set trunk_location [list [expr { [lindex [$buffer getLocation] 0] / double($dbu) }] \
+  [expr { [lindex [$buffer getLocation] 1] / double($dbu) }]]
+insert_buffer -net [$core_net getName] -load_pins $core_pins -buffer_cell sg13g2_buf_16 \
+  -buffer_name core_clk_root -net_name core_clk_root -location $trunk_location
+foreach pin $test_pins {
+  insert_buffer -net [$core_net getName] -load_pins [list $pin] -buffer_cell sg13g2_buf_8 \
+    -buffer_name core_clk_test -net_name core_clk_test -location $trunk_location
+}
+utl::info FLW 44 "[llength $test_pins] test clock mux inputs fed beside the trunk buffer"
 
 # legalize the switch gates and the trunk buffer; the buffer moves along the first row past the
 # line memory block that faces the pad

@@ -12,6 +12,84 @@ set_false_path -to [get_ports {ul_data[*] ul_valid}]
 # scan_en switches only in test mode, whose shift clock has a 40 ns period
 set_max_delay 40.0 -from [get_ports scan_en]
 
+# Clock buffers that serve no pin inside a memory block leave it. The tree builder's wire buffers
+# on long nets (the core clock's root among them) land over a block, and the legalizer then puts
+# them into its channel, from where the net leaves by the channel's mouth. Each goes to the point
+# between its driver and loads, or to the nearest spot outside the block's halo.
+source $::env(FLOW_SCRIPTS)/line_blocks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr { round(30.0 * $dbu) }]
+set core_box [$block getCoreArea]
+set moved 0
+foreach block_box [line_block_boxes] {
+  lassign $block_box bx0 by0 bx1 by1
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+         || ![inside_box $block_box {*}[$inst getLocation]] } {
+      continue
+    }
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if { [$output getNet] == "NULL" || [$input getNet] == "NULL"
+         || [[$output getNet] getSigType] != "CLOCK" } {
+      continue
+    }
+    set pins {}
+    set served_inside 0
+    foreach iterm [concat [[$output getNet] getITerms] [[$input getNet] getITerms]] {
+      if { [$iterm getInst] == $inst } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      if { [$iterm getNet] == [$output getNet] && [inside_box $block_box $x $y] } {
+        set served_inside 1
+      }
+      lappend pins [list $x $y]
+    }
+    if { $served_inside || [llength $pins] == 0 } {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set x [expr { $x + [lindex $pin 0] / double([llength $pins]) }]
+      set y [expr { $y + [lindex $pin 1] / double([llength $pins]) }]
+    }
+    if { [inside_box [list [expr { $bx0 - $clearance }] [expr { $by0 - $clearance }] \
+          [expr { $bx1 + $clearance }] [expr { $by1 + $clearance }]] $x $y] } {
+      set best ""
+      foreach candidate [list [list [expr { $bx0 - $clearance }] $y] [list [expr { $bx1 + $clearance }] $y] \
+                              [list $x [expr { $by0 - $clearance }]] [list $x [expr { $by1 + $clearance }]]] {
+        lassign $candidate cx cy
+        if { $cx < [$core_box xMin] || $cx > [$core_box xMax] || $cy < [$core_box yMin] || $cy > [$core_box yMax] } {
+          continue
+        }
+        set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+        if { $best == "" || $distance < [lindex $best 0] } {
+          set best [list $distance $cx $cy]
+        }
+      }
+      lassign $best distance x y
+    }
+    $inst setLocation [expr { round($x) }] [expr { round($y) }]
+    $inst setPlacementStatus PLACED
+    incr moved
+    utl::info FLW 43 [format "clock buffer %s moved out of a memory block to %.1f %.1f um" [$inst getName] [expr { $x / $dbu }] [expr { $y / $dbu }]]
+  }
+}
+if { $moved > 0 } {
+  detailed_placement -max_displacement {1000 200}
+}
+
+# Scan inputs as the shift mode times them: the tester drives adc_data[7:0] against the core clock
+# pad with no hold margin, and the first flop of each chain takes its branch's full latency. The
+# functional constraints drop these paths, so the flow gives them the shift mode's hold check.
+set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
+set_min_delay -reset_path 0.0 -from $scan_inputs -to [get_pins -hierarchical */SCD]
+
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
