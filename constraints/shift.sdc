@@ -21,7 +21,7 @@ set_input_transition 1.0 [all_inputs]
 set_load 5.0 [all_outputs]
 
 # scan inputs and the other tester-driven inputs at the pins, against the core clock pad
-set tester_inputs [get_ports {adc_data[*] adc_frame dl_data[*] dl_strobe scan_en rst_n}]
+set tester_inputs [get_ports {adc_data[*] adc_frame dl_data[*] dl_strobe scan_en}]
 set_input_delay -clock core_clk -max 10.0 $tester_inputs
 set_input_delay -clock core_clk -min 0.0 $tester_inputs
 
@@ -29,6 +29,13 @@ set_input_delay -clock core_clk -min 0.0 $tester_inputs
 set tester_outputs [get_ports {ul_data[*] ul_valid ul_clk}]
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
+
+# In test mode rst_n reaches every flop's reset pin past the bypassed synchronizers. The tester
+# changes it only with the clock stopped, so recovery is bounded like a crossing and removal,
+# which would compare it with a running clock, is not checked.
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # The address straps are tied on the board and never change while the chip runs, so they carry
 # only a loose bound and no hold check.

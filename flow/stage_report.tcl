@@ -1,7 +1,8 @@
 # Timing, cells and area of one stage at one corner, as sign-off reads it: a forwarded clock's
 # latency mixes the corners of a session, so each corner gets a session of its own.
-# The committed constraints are read, not the stage's copy, which holds the flow's own exceptions
-# and lacks the port-B clocks.
+# The committed constraints are read as sign-off reads them, with scan_en held low in the
+# functional mode, not the stage's copy, which holds the flow's own exceptions and lacks the
+# port-B clocks.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
@@ -9,7 +10,13 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 if { ![string match 3_* $stage] } {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set mode [expr { [env_var_exists_and_non_empty REPORT_MODE] ? $::env(REPORT_MODE) : "func" }]
+if { $mode == "shift" } {
+  read_sdc $::env(SHIFT_SDC_FILE)
+} else {
+  read_sdc $::env(SDC_FILE)
+}
 if { ![string match 3_* $stage] } {
   set_propagated_clock [all_clocks]
 }
@@ -51,11 +58,11 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_clock_skew
 
-puts [format "stage %s %s: setup %.3f ns (total %.2f), hold %.3f ns (total %.2f), %d cells (%d buffers and delay cells), %.3f mm2 of cells" \
-  $stage $corner $setup $setup_total $hold $hold_total $cells $buffers [expr { $cell_area / 1e6 }]]
+puts [format "stage %s %s %s: setup %.3f ns (total %.2f), hold %.3f ns (total %.2f), %d cells (%d buffers and delay cells), %.3f mm2 of cells" \
+  $stage $mode $corner $setup $setup_total $hold $hold_total $cells $buffers [expr { $cell_area / 1e6 }]]
 
 # detailed routing starts only from a global route that nearly meets timing
-if { $stage == "5_1_grt" } {
+if { $stage == "5_1_grt" && $mode == "func" } {
   set verdict [expr { $setup >= $::env(ROUTE_GATE_SETUP_NS) && $hold >= $::env(ROUTE_GATE_HOLD_NS) ? "PASS" : "FAIL" }]
   puts "route gate $corner: $verdict (setup at least $::env(ROUTE_GATE_SETUP_NS) ns, hold at least $::env(ROUTE_GATE_HOLD_NS) ns)"
 }
