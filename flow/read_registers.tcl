@@ -28,12 +28,14 @@ proc read_register_cone { iterm depth } {
       }
       continue
     }
-    if { $depth == 0 || [string match sg13g2_antenna* [$master getName]] } {
+    # buffers that the placer's repair put on a long read wire do not count as gates
+    set is_buffer [string match sg13g2_buf_* [$master getName]]
+    if { ($depth == 0 && !$is_buffer) || [string match sg13g2_antenna* [$master getName]] } {
       continue
     }
     foreach output [$inst getITerms] {
       if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-        set further [read_register_cone $output [expr { $depth - 1 }]]
+        set further [read_register_cone $output [expr { $is_buffer ? $depth : $depth - 1 }]]
         if { [llength $further] > 0 } {
           lappend cone $inst {*}$further
         }

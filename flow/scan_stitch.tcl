@@ -215,7 +215,6 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   foreach element [lindex $chains $i] {
     lassign $element flop clock
     if { $previous_clock != "" && $clock != $previous_clock } {
-      set launch [lindex $chains $i [expr { $position - 1 }] 0]
       set name "scan_lockup_${i}_$latch_count"
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
@@ -227,13 +226,15 @@ for { set i 0 } { $i < $chain_count } { incr i } {
       [$latch findITerm GATE_N] connect $previous_clock
       [$latch findITerm Q] connect $latch_net
 
-      # placed beside the launching flop, legalized below
-      lassign [$launch getLocation] x y
-      set width [[$launch getMaster] getWidth]
-      $latch setOrient [$launch getOrient]
+      # Placed beside the receiving flop and legalized below. The latch opens half a cycle after
+      # the launch, and its output then has only the other half to reach the next flop's SCD,
+      # which is timed at the functional period.
+      lassign [$flop getLocation] x y
+      set width [[$flop getMaster] getWidth]
+      $latch setOrient [$flop getOrient]
       $latch setLocation [expr { $x + $width }] $y
       $latch setPlacementStatus PLACED
-      $tie setOrient [$launch getOrient]
+      $tie setOrient [$flop getOrient]
       $tie setLocation [expr { $x + $width + [$latch_master getWidth] }] $y
       $tie setPlacementStatus PLACED
       lappend latches $latch $tie
