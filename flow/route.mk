@@ -15,4 +15,5 @@ export ROUTE_GATE_HOLD_NS ?= -0.1
 # are repaired on the global route, since a full row leaves no site for a diode afterwards.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

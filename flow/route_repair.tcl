@@ -4,11 +4,10 @@
 # the long nets to the northwest block went unbuffered and lost 2 to 3 ns once routed and
 # extracted (B_ADDR, A_BIST_MEN at -3.25 ns, slow corner). Buffer removal stays off, since it
 # takes out the hold buffers of the tree stage.
-# Hold is not repaired here. The routed clock branches differ from the placement estimate by up
-# to 0.9 ns at the fast corner, because a branch whose buffer the legalizer put into a memory pin
-# channel reaches its sinks round the block, and a hold pass on the router's parasitics either
-# crawled (ten moves a minute), crashed in the incremental route that followed, or stopped on
-# setup (RSZ-0064 at -1.725 ns). The cure is in the tree, not in hold buffers.
+# Hold gets a last pass here for what the routed clock branches change. Before the memory
+# channels had clock entries of their own, the branches differed from the placement estimate by
+# up to 0.9 ns at the fast corner and a hold pass on the router's parasitics crawled (ten moves a
+# minute on 684 endpoints).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -32,6 +31,7 @@ proc repair_with_reach { args } {
 }
 repair_with_reach repair_design -verbose
 repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 -verbose
+repair_with_reach repair_timing -hold -hold_margin 0.05 -verbose
 
 global_route -start_incremental
 detailed_placement -max_displacement {3000 500}
@@ -40,8 +40,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Antennas come last: timing repair after them stops with EST-0104 (inconsistent parasitics
 # state). The margin leaves room for the detailed router's own wiring, since the filler cells
-# leave no space for diodes after it.
-repair_antennas -iterations 5 -ratio_margin 20
+# leave no space for diodes after it. With a margin of 20%, 26 nets ended up to 1.5 times over
+# the limit once detail routed.
+repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 source $::env(FLOW_SCRIPTS)/connect_supplies.tcl

@@ -1,0 +1,13 @@
+# Antennas that the detailed router's own wiring leaves
+# The repair on the global route keeps a margin, but the router still runs some long segments on
+# Metal2 and Metal3 below the diodes (26 nets up to a ratio of 480 against 200 in one run). The
+# filler cells come out to make room for diodes and go back in after another routing pass.
+if { [check_antennas] } {
+  remove_fillers
+  repair_antennas -iterations 3
+  check_placement -verbose
+  detailed_route {*}$::all_args
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
+}
