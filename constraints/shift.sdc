@@ -31,10 +31,10 @@ set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 # In test mode rst_n reaches every flop's reset pin past the bypassed synchronizers. The tester
-# changes it only with the clock stopped, so recovery is bounded like a crossing and removal,
-# which would compare it with a running clock, is not checked.
+# changes it only with the clock stopped, so recovery is bounded like a crossing in functional
+# mode and removal, which would compare it with a running clock, is not checked.
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The address straps are tied on the board and never change while the chip runs, so they carry

@@ -86,9 +86,11 @@ if { $moved > 0 } {
 
 # Scan inputs as the shift mode times them: the tester drives adc_data[7:0] against the core clock
 # pad with no hold margin, and the first flop of each chain takes its branch's full latency. The
-# functional constraints drop these paths, so the flow gives them the shift mode's hold check.
+# functional constraints bound these paths like a crossing without a hold check, so the flow adds
+# the shift mode's hold check and keeps the bound, which limits the delay that it can insert.
 set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
 set_min_delay -reset_path 0.0 -from $scan_inputs -to [get_pins -hierarchical */SCD]
+set_max_delay 10.0 -ignore_clock_latency -from $scan_inputs -to [get_pins -hierarchical */SCD]
 
 estimate_parasitics -placement
 report_clock_skew
