@@ -28,14 +28,12 @@ proc read_register_cone { iterm depth } {
       }
       continue
     }
-    # buffers that the placer's repair put on a long read wire do not count as gates
-    set is_buffer [string match sg13g2_buf_* [$master getName]]
-    if { ($depth == 0 && !$is_buffer) || [string match sg13g2_antenna* [$master getName]] } {
+    if { $depth == 0 || [string match sg13g2_antenna* [$master getName]] } {
       continue
     }
     foreach output [$inst getITerms] {
       if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-        set further [read_register_cone $output [expr { $is_buffer ? $depth : $depth - 1 }]]
+        set further [read_register_cone $output [expr { $depth - 1 }]]
         if { [llength $further] > 0 } {
           lappend cone $inst {*}$further
         }
@@ -46,7 +44,6 @@ proc read_register_cone { iterm depth } {
 }
 
 set moved 0
-set wire_buffers {}
 foreach macro [$block getInsts] {
   if { ![string match RM_IHPSG13_* [[$macro getMaster] getName]] } {
     continue
@@ -85,21 +82,9 @@ foreach macro [$block getInsts] {
       if { [$inst getPlacementStatus] == "FIRM" || [$inst getPlacementStatus] == "LOCKED" } {
         continue
       }
-      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-        lappend wire_buffers [$inst getName]
-        continue
-      }
       $inst setLocation $x $y
       incr moved
     }
   }
 }
 utl::info FLW 60 "$moved read data registers and gates moved beside their memory pins"
-
-# The wire buffers on the way to a moved register would now send its read data out and back, and
-# moved along, they crowd the channel, whose horizontal tracks the read and write buses of four
-# memories already fill. They are taken out.
-if { [llength $wire_buffers] > 0 } {
-  remove_buffers {*}[lsort -unique $wire_buffers]
-  utl::info FLW 62 "[llength [lsort -unique $wire_buffers]] wire buffers on moved read paths removed"
-}
