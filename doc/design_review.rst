@@ -2,7 +2,9 @@ nerine-ddc design review
 ========================
 
 Before design work began, the plan was checked against the requirements by working concrete cases
-through it, and each fault that could be shown was fixed as listed below.
+through it, and each fault that could be shown was fixed as listed below. The last three rows
+come from the reports of the first full pass, after RTL freeze, and were worked through the same
+way before the design was changed.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,27 @@ through it, and each fault that could be shown was fixed as listed below.
      - A test clock mux after the switch (``u_line_b_clk_mux``) gives port B ``core_clk`` in test
        mode, like the muxes at the roots of the adc and link trees.
      - scan shift simulation through every chain of the final netlist
+   * - write bus across both blocks
+     - The eight wrappers' write registers load every cycle and are equal, so synthesis merges them
+       into one set beside the southeast block that drives the northwest block's pins directly
+       (first full pass: setup -5.38 ns, 801 pins over their slew limit).
+     - high
+     - Each wrapper loads its write address and data only for its own memory's writes, so every
+       memory keeps its register beside its pins.
+     - sign-off slack and electrical checks of the release run; bench, coverage and mutants
+   * - clock branches round the memory blocks
+     - A tree buffer that lands over a block is legalized into its channel, and its loads outside
+       the block are reached through the channel's mouth, since no layer crosses a block north to
+       south (first full pass: 0.48 pF, 0.9 ns at the fast corner, hold -1.06 ns).
+     - high
+     - The pins inside each block take their clock from a buffer at the channel mouth with a
+       subtree inside the channel, and clock buffers serving no pin inside a block are moved out.
+     - stage reports at the tree and global route (run record "Clock entries into the memory
+       channels"), sign-off clocks and slack checks
+   * - test clocks behind a core leaf
+     - In test mode the adc and link trees took the core clock from a leaf of the core tree, so in
+       shift their flops were clocked up to 3.4 ns after the core flops (port skew in shift,
+       hold misses from the scan inputs and between trees).
+     - medium
+     - The test muxes take the core clock beside the trunk buffer, ahead of the core tree's root.
+     - sign-off slack and clocks checks in shift mode

@@ -108,3 +108,21 @@ judged. Area is standard-cell area.
      - 0
      - 0.921
      - First full pass
+   * - channel clock entries and per-memory write registers
+     - detailed route
+     - -0.778 (global route)
+     - -5.33
+     - -0.260 (global route)
+     - 0
+     - 0 (26 antenna nets, 1 after a repair round)
+     - 0.944
+     - Clock entries into the memory channels
+   * - read registers found through wire buffers
+     - global route, stopped on overflow
+     - -0.004 (tree)
+     -
+     - -0.294 (tree)
+     - 1,084
+     -
+     - 0.939
+     - Clock entries into the memory channels
