@@ -701,7 +701,8 @@ The chains are stitched after global placement, ahead of legalization
 (``flow/scan_stitch.tcl``). Flops are grouped by the clock net that drives them, ordered in a
 serpentine within each group and the groups from west to east, and the order is cut into eight
 chains of equal length (7 of 871 flops and one of 870). A lockup latch (``sg13g2_dllrq_1``, its
-reset tied high) is placed where a chain passes from one clock net to the next. The two enable
+reset tied high) is placed where a chain passes from one clock net to the next, beside the flop
+that it feeds, because its output has only half a cycle to reach that flop. The two enable
 flops of the port-B clock switch control a clock and stay out of the chains, with their scan
 input on their own output. In test mode the port-B branch takes ``core_clk`` from the mux after
 the switch, like the adc and link trees, so every chain shifts on one clock. The flow writes the
