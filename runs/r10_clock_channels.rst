@@ -95,7 +95,9 @@ Tries that were dropped
   and the global route overflowed in the northwest channel while it dropped the tree's spacing
   rule from the channel subtrees one net at a time. With the buffers removed (154) and no spacing
   rule on clock nets, 828 cells moved and the route still overflowed there (1,084 edges after 30
-  rounds). The move is back to direct cones. The tree no longer gets the spacing rule.
+  rounds). Moving only the registers behind wire buffers that lie over 300 um from their pins
+  still moved 279 cells (154 buffers removed), and the route overflowed again (1,377 edges). The
+  move is back to direct cones, and the tree no longer gets the spacing rule.
 * A flow-only hold check of 1 ns on every crossing, in place of the shift mode's hold checks:
   2,288 hold cells, some on the FIFO read mux that core paths share, and setup fell to -1.85 ns
   (-0.70 ns on ``u_frame_align.smp_data``). Dropped. The shift mode's hold misses across the trees
