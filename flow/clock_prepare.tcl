@@ -44,6 +44,10 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
 }
 
+# Buffers and nets added below take different names: the numbers that make repeated names unique
+# are counted apart for instances and nets, and a netlist with a net and a cell of one name cannot
+# be read back.
+
 # test clock muxes
 # Each mux drives its tree through a buffer beside it. The tree builder clones a clock cell whose
 # sinks lie in clusters far apart, and its clone of the link clock mux left the core clock input
@@ -55,7 +59,7 @@ foreach inst [$block getInsts] {
     set output_net [[$inst findITerm X] getNet]
     lassign [$inst getLocation] x y
     insert_buffer -net [$output_net getName] -buffer_cell sg13g2_buf_16 \
-      -buffer_name clock_mux_drive -net_name clock_mux_drive -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      -buffer_name clock_mux_drive -net_name clock_mux_out -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
   }
 }
 
@@ -106,7 +110,7 @@ foreach block_box [line_block_boxes] {
     }
     incr channel_count
     set entry [insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_16 \
-      -buffer_name channel_clock_$channel_count -net_name channel_clock_$channel_count \
+      -buffer_name channel_clock_$channel_count -net_name channel_entry_$channel_count \
       -location [list [expr { $mouth_x / double($dbu) }] [expr { $mouth_y / double($dbu) }]]]
     utl::info FLW 42 "[llength $pins] clock pins of $net_name enter a memory channel through [get_full_name $entry]"
   }
@@ -157,10 +161,10 @@ foreach iterm [$core_net getITerms] {
 set trunk_location [list [expr { [lindex [$buffer getLocation] 0] / double($dbu) }] \
   [expr { [lindex [$buffer getLocation] 1] / double($dbu) }]]
 insert_buffer -net [$core_net getName] -load_pins $core_pins -buffer_cell sg13g2_buf_16 \
-  -buffer_name core_clk_root -net_name core_clk_root -location $trunk_location
+  -buffer_name core_clk_root -net_name core_clk_tree -location $trunk_location
 foreach pin $test_pins {
   insert_buffer -net [$core_net getName] -load_pins [list $pin] -buffer_cell sg13g2_buf_8 \
-    -buffer_name core_clk_test -net_name core_clk_test -location $trunk_location
+    -buffer_name core_clk_test -net_name test_clock -location $trunk_location
 }
 utl::info FLW 44 "[llength $test_pins] test clock mux inputs fed beside the trunk buffer"
 
