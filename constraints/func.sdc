@@ -50,13 +50,6 @@ set uplink_outputs [get_ports {ul_data[*] ul_valid}]
 set_output_delay -clock ul_clk -max 4.0 $uplink_outputs
 set_output_delay -clock ul_clk -min 0.0 $uplink_outputs
 
-# The scan inputs reach the first flop of each chain at its SCD pin, which is selected only with
-# scan_en high. A chain may start in any clock domain, port B included, so these paths are
-# bounded like a crossing.
-set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
-set_max_delay $period -ignore_clock_latency -from $scan_inputs -to [get_pins -hierarchical */SCD]
-set_false_path -hold -from $scan_inputs -to [get_pins -hierarchical */SCD]
-
 # The address straps are tied on the board and never change while the chip runs, so they carry
 # only a loose bound and no hold check.
 set straps [get_ports {strap[*]}]

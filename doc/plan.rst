@@ -616,11 +616,6 @@ crossing and has no removal check.
      - func
      - maximum delay of one period, ignoring clock latency, no hold check
      - The clocks are asynchronous and every crossing is synchronized.
-   * - from ``adc_data[7:0]`` to the SCD pins
-     - func
-     - maximum delay of one period, ignoring clock latency, no hold check
-     - The scan inputs reach the first flop of each chain at SCD, which is selected only with
-       ``scan_en`` high, and a chain may start in any clock domain, port B included.
    * - ``port_b_link`` with ``core_clk``, ``port_b_core`` with ``link_clk``
      - func
      - as crossings
@@ -641,9 +636,11 @@ outputs unchecked, because the flow times both corners at once there and the for
 latency then mixes them. Sign-off times the uplink one corner at a time.
 
 The flow also gives the paths from ``adc_data[7:0]`` to the SCD pins the hold check of the shift
-mode, which it does not load, against the core clock's latency at each chain's first flop. The
-functional mode bounds the same paths like a crossing (10 ns from the pin, after the 5 ns ADC
-input delay), which limits the delay that the repair can insert. Other hold checks of the shift
+mode, which it does not load, against the core clock's latency at each chain's first flop. In the
+functional mode the same paths are adc-to-core crossings, bounded to one period from the pin after
+the 5 ns ADC input delay, which limits the delay that the repair can insert. Every chain starts
+on a core-clock flop in the current layout; a chain that started on a port-B flop would need the
+pairings of ``adc_clk`` with the port-B clocks bounded as well. Other hold checks of the shift
 mode are not repaired by the flow (see the run log).
 
 Resets
