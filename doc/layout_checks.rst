@@ -124,9 +124,11 @@ project has no clock-slew script of its own. Clock slew is judged by the sign-of
 check at the typical corner (150 ps), which the first full pass missed at five port-B read
 registers (437 ps).
 
-Results on the first full pass
-------------------------------
+Results on the release run
+--------------------------
 
-Both scripts passed on the first routed and filled layout: the trunk runs 276.0 of its 320.7 um
-on Metal5 (86.1%) at 0.400 um, with no other Metal5 shape within 5 um, and no TopMetal2 gap
-breaks the rule.
+Both scripts passed on the release run's routed and filled layout: the trunk runs 274.6 of its
+324.6 um on Metal5 (84.6%) at 0.400 um, with no other Metal5 shape within 5 um, and of the 101 gaps
+under 5 um beside the 195 TopMetal2 lines wider than 5 um none runs over 50 um. The clock slew check
+of the sign-off command found 192.8 ps at typical at three ADC input flops (run record "Release
+run").

@@ -908,11 +908,11 @@ the DC limit in the technology LEF. Drop and current both scale linearly with po
 workload's own power the limits are 2% / 1.25 = 1.6% and 50% / 1.25 = 40%, and the analysis runs
 at that power. The derated EM limit follows from the 125 °C junction temperature over a 15-year
 life. The peak workload is every lane mixing full-scale noise on every element while a line fills
-and the previous one drains. On the first routed layout the static drop at the workload's power
-was 0.40% on VDD and 0.37% on VSS, fed at the six pads of each rail, and the worst grid wire
-carried 32.2% of its DC limit (a VSS Metal1 rail beside the comb memories at 1,662 um, 1,331 um)
-and the worst via 3.4% (a VDD TopVia2 at the west pads), so the grid needs no widening at the
-pads or at the joint for these limits (run record "First full pass").
+and the previous one drains. On the release run's layout the static drop at the workload's power
+was 0.40% on VDD and 0.32% on VSS, fed at the six pads of each rail, and the worst grid wire
+carried 18.2% of its DC limit (a VSS Metal1 rail at 981.6 um, 362.9 um) and the worst via 3.6% (a
+VDD TopVia2 at the west pads), so the grid needs no widening at the pads or at the joint for these
+limits (run record "Release run"). The first routed layout read 0.40%, 0.37%, 32.2% and 3.4%.
 
 Timing budget
 -------------

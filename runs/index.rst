@@ -126,3 +126,12 @@ judged. Area is standard-cell area.
      -
      - 0.939
      - Clock entries into the memory channels
+   * - release run (commit 1078d9c), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream
+     - -3.22 (sign-off, func, slow)
+     - -264.9
+     - -0.18 (sign-off, output hold, fast)
+     - 0
+     - 0
+     - 0.946
+     - Release run
