@@ -777,6 +777,11 @@ die"). It accepts 52% +- 3%. The north arm, from the west core edge to the analo
 1680 um wide and holds the northwest line-buffer block with its 60 um set-back and its east halo
 (1471 um).
 
+At RTL freeze, with the per-memory write registers, the release run placed 0.882 mm2 of cells,
+54.3% of the measured 1.625 mm2 of free area and inside the check's band. 52% would need 1.696 mm2
+of free area, 0.071 mm2 more, which a core 35 um wider gives at the full 2060 um core height: a
+die of 2815 x 2780 um (7.83 mm2). The die stays at 2780 x 2780 um.
+
 A trial outline of 2.55 x 2.70 mm with a 280 um inset was used before the cell area was known. It
 left no room for the bond pads and the core ring and gave 48% at 0.8 mm2 of cells, and the outline
 above replaced it.
