@@ -66,7 +66,7 @@ driving both memory blocks. Line and branch coverage is 99.5% / 99.4% on the rel
 
 Figures below come from the release run at commit `1078d9c` unless the row names another source.
 Later commits change only the functional constraints (above) and documents. `make ci` passed on
-clean checkouts of `f4d526b` and `1078d9c` (6 passed, 0 failed).
+clean checkouts of `f4d526b`, `1078d9c` and `882243e` (6 passed, 0 failed).
 
 | target | specification | measured | from |
 |---|---|---|---|
