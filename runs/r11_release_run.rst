@@ -73,7 +73,7 @@ The worst setup path runs through nets that the repairs left on weak drivers onc
 
 The worst slew is on the port-B address: each bit leaves one ``sg13g2_buf_2`` (``fanout4374``) for
 six memories in both blocks, 1.03 pF, and the design repair at global route did not buffer it,
-although the learning run's repair did (run record "Clock entries into the memory channels").
+although the same repair did in the run of the record "Clock entries into the memory channels".
 Both point to a design repair after detailed routing, on the extracted wires, as the next step.
 
 Project scripts
