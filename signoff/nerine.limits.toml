@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# planned size, corrected at the first synthesis: LANES = 2 places about 56,000 cells; twice that
+cells = 112000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -96,3 +97,8 @@ density = true
 [[goal]]
 figure = "bench_line_point_cycles"
 max = 320
+
+# die outline at 52% utilization of the free area, from the cell area measured at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7830000
