@@ -6,6 +6,7 @@
     "rtl/clock_mux.v",
     "rtl/clock_gate.v",
     "rtl/clock_switch.v",
+    "rtl/output_delay.v",
     "rtl/sram_sp64x64.v",
     "rtl/sram_2p1024x32.v",
     "rtl/frame_align.v",

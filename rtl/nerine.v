@@ -33,6 +33,8 @@ module nerine #(
   wire [7:0]  core_ul_data;
   wire        core_ul_valid;
   wire        core_ul_clk;
+  wire [7:0]  pad_ul_data;
+  wire        pad_ul_valid;
 
   nerine_core #(
     .LANES(LANES)
@@ -51,6 +53,24 @@ module nerine #(
     .ul_data    (core_ul_data),
     .ul_valid   (core_ul_valid),
     .ul_clk     (core_ul_clk)
+  );
+
+  // Uplink data and valid leave through a fixed delay, so that at the pins they change after the
+  // forwarded ul_clk edge that launched them at every corner. Without it the data's pad edge
+  // overtakes the clock's at the fast corner.
+  genvar index;
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : g_ul_data_delay
+      output_delay u_delay (
+        .in (core_ul_data[index]),
+        .out(pad_ul_data[index])
+      );
+    end
+  endgenerate
+
+  output_delay u_ul_valid_delay (
+    .in (core_ul_valid),
+    .out(pad_ul_valid)
   );
 
   // west pads, south to north
@@ -218,22 +238,22 @@ module nerine #(
 
   sg13g2_IOPadOut16mA u_pad_e04_ul_data0 (
     .pad(ul_data[0]),
-    .c2p(core_ul_data[0])
+    .c2p(pad_ul_data[0])
   );
 
   sg13g2_IOPadOut16mA u_pad_e05_ul_data1 (
     .pad(ul_data[1]),
-    .c2p(core_ul_data[1])
+    .c2p(pad_ul_data[1])
   );
 
   sg13g2_IOPadOut16mA u_pad_e06_ul_data2 (
     .pad(ul_data[2]),
-    .c2p(core_ul_data[2])
+    .c2p(pad_ul_data[2])
   );
 
   sg13g2_IOPadOut16mA u_pad_e07_ul_data3 (
     .pad(ul_data[3]),
-    .c2p(core_ul_data[3])
+    .c2p(pad_ul_data[3])
   );
 
   sg13g2_IOPadOut16mA u_pad_e08_ul_clk (
@@ -243,27 +263,27 @@ module nerine #(
 
   sg13g2_IOPadOut16mA u_pad_e09_ul_valid (
     .pad(ul_valid),
-    .c2p(core_ul_valid)
+    .c2p(pad_ul_valid)
   );
 
   sg13g2_IOPadOut16mA u_pad_e10_ul_data4 (
     .pad(ul_data[4]),
-    .c2p(core_ul_data[4])
+    .c2p(pad_ul_data[4])
   );
 
   sg13g2_IOPadOut16mA u_pad_e11_ul_data5 (
     .pad(ul_data[5]),
-    .c2p(core_ul_data[5])
+    .c2p(pad_ul_data[5])
   );
 
   sg13g2_IOPadOut16mA u_pad_e12_ul_data6 (
     .pad(ul_data[6]),
-    .c2p(core_ul_data[6])
+    .c2p(pad_ul_data[6])
   );
 
   sg13g2_IOPadOut16mA u_pad_e13_ul_data7 (
     .pad(ul_data[7]),
-    .c2p(core_ul_data[7])
+    .c2p(pad_ul_data[7])
   );
 
   (* keep *)

@@ -13,8 +13,10 @@ module uplink_framer #(
   input  wire [28:0]  status_bundle,
   input  wire [7:0]   crc_errors,
   input  wire [3:0]   strap,
-  output reg          rd_men,
-  output reg  [9:0]   rd_addr,
+  output reg          rd_men_south,
+  output reg  [9:0]   rd_addr_south,
+  output reg          rd_men_north,
+  output reg  [9:0]   rd_addr_north,
   input  wire [255:0] rd_data,
   output reg  [11:0]  drained_gray,
   output reg          ul_valid,
@@ -200,14 +202,11 @@ module uplink_framer #(
       byte_count <= 5'd0;
       unit_point <= 8'd0;
       unit_lane <= 2'd0;
-      rd_men <= 1'b0;
-      rd_addr <= 10'd0;
       ul_valid <= 1'b0;
       ul_data <= 8'd0;
       crc <= 32'd0;
       crc_feed <= 1'b0;
     end else begin
-      rd_men <= 1'b0;
       ul_valid <= 1'b0;
       ul_data <= 8'd0;
       crc_feed <= 1'b0;
@@ -252,10 +251,6 @@ module uplink_framer #(
           ul_data <= header_byte;
           crc_feed <= 1'b1;
           byte_count <= byte_count + 5'd1;
-          if (packet_line && byte_count == 5'd8) begin
-            rd_men <= 1'b1;
-            rd_addr <= 10'd0;
-          end
           if (byte_count == 5'd11) begin
             byte_count <= 5'd0;
             if (packet_line) begin
@@ -271,10 +266,6 @@ module uplink_framer #(
           ul_data <= payload_byte;
           crc_feed <= 1'b1;
           byte_count <= byte_count + 5'd1;
-          if (byte_count == 5'd28 && !last_unit) begin
-            rd_men <= 1'b1;
-            rd_addr <= {next_lane, next_point};
-          end
           if (byte_count == 5'd31) begin
             unit_lane <= next_lane;
             unit_point <= next_point;
@@ -301,6 +292,40 @@ module uplink_framer #(
     end
   end
 
+  // line memory reads, the first during the header and each next one four bytes before a unit ends
+  wire       read_first = (state == STATE_HEADER) && packet_line && (byte_count == 5'd8);
+  wire       read_next = (state == STATE_PAYLOAD) && (byte_count == 5'd28) && !last_unit;
+  wire       read_issue = read_first | read_next;
+  wire [9:0] read_addr = read_first ? 10'd0 : {next_lane, next_point};
+
+  // One copy of the read request for each memory block, placed at the block's channel. The copies
+  // are kept apart because synthesis merges equal registers into one set that drives both blocks.
+  (* keep *)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_men_south <= 1'b0;
+      rd_addr_south <= 10'd0;
+    end else begin
+      rd_men_south <= read_issue;
+      if (read_issue) begin
+        rd_addr_south <= read_addr;
+      end
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_men_north <= 1'b0;
+      rd_addr_north <= 10'd0;
+    end else begin
+      rd_men_north <= read_issue;
+      if (read_issue) begin
+        rd_addr_north <= read_addr;
+      end
+    end
+  end
+
   // read data lands in the wrapper flop two edges after the read is issued
   // and is taken here one edge later, as the last byte of the previous unit
   // goes out
@@ -315,7 +340,7 @@ module uplink_framer #(
       drained_count <= 12'd0;
       drained_gray <= 12'd0;
     end else begin
-      read_wait <= rd_men;
+      read_wait <= rd_men_south;
       read_done <= read_wait;
 
       // the word being sent is taken a byte ahead, off the path to ul_data;
