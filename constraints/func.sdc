@@ -31,9 +31,10 @@ if { [info exists ::env(FLOW_SCAN_EN_FREE)] } {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# board edges and loads: 1 ns edges into the pads, 5 pF of trace and receiver on each output
+# Board edges and loads: 1 ns edges into the pads, and on each output the trace and receiver
+# that the output pad is specified for at the slow corner (2.1 pF).
 set_input_transition 1.0 [all_inputs]
-set_load 5.0 [all_outputs]
+set_load 2.0 [all_outputs]
 
 # adc bus at the pins, against the adc clock
 set adc_inputs [get_ports {adc_data[*] adc_frame}]

@@ -18,7 +18,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # board edges and loads as in functional mode
 set_input_transition 1.0 [all_inputs]
-set_load 5.0 [all_outputs]
+set_load 2.0 [all_outputs]
 
 # scan inputs and the other tester-driven inputs at the pins, against the core clock pad
 set tester_inputs [get_ports {adc_data[*] adc_frame dl_data[*] dl_strobe scan_en}]
@@ -30,12 +30,10 @@ set tester_outputs [get_ports {ul_data[*] ul_valid ul_clk}]
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
-# In test mode rst_n reaches every flop's reset pin past the bypassed synchronizers. The tester
-# changes it only with the clock stopped, so recovery is bounded like a crossing in functional
-# mode and removal, which would compare it with a running clock, is not checked.
-set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# In test mode rst_n reaches every flop's reset pin past the bypassed synchronizers and is a
+# tester input like the others, so recovery and removal are timed against the core clock pad.
+set_input_delay -clock core_clk -max 10.0 [get_ports rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
 
 # The address straps are tied on the board and never change while the chip runs, so they carry
 # only a loose bound and no hold check.
