@@ -25,6 +25,16 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_f
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
                              $(ANALOG_VIEWS)/nerine_analog_typ.lib
 
+# Pad cells: the platform's abstracts and layouts, with the kit's own timing views, which are the
+# ones that sign-off reads. The platform's copies of the Liberty differ from the kit's.
+IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+export LOAD_ADDITIONAL_FILES = 0
+ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+ADDITIONAL_SLOW_LIBS += $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+ADDITIONAL_FAST_LIBS += $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+ADDITIONAL_TYP_LIBS += $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
+
 # timing at both corners; synthesis maps against the slow one
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -42,7 +52,7 @@ export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdf
 # Die and core in um. The height holds the west edge's 26 pads, and the width gives 52% of the
 # free area to the placed cells. The core sits inside the seal ring offset, bond pads, pads and
 # the core ring.
-DIE_WIDTH ?= 2780
+DIE_WIDTH ?= 2816
 DIE_HEIGHT ?= 2780
 CORE_INSET ?= 360
 export DIE_WIDTH DIE_HEIGHT CORE_INSET

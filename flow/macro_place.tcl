@@ -127,16 +127,19 @@ keep_out [expr { $comb_x + $comb_width }] $comb_y [expr { $comb_x + $comb_step }
 keep_out [expr { $comb_x + $comb_step + $comb_width }] $comb_y $core_x1 $comb_y1
 
 # The analog team keeps the die's northeast corner, a quarter of its width and a third of its
-# height. Its block sits in the core's corner with pins south, and the whole corner plus a halo
-# round the block is kept free of cells.
+# height. Its block fills that corner inside the core, pins south to the logic, and the corner is
+# the keep-out. The corner's lower edge is rounded up to the manufacturing grid.
 set analog [lindex $analog 0]
-set analog_x [snap [expr { $core_x1 - [macro_width $analog] }] $core_x0 $site_x -1]
-set analog_y [snap [expr { $core_y1 - [macro_height $analog] }] $core_y0 $row_y -1]
-place_at $analog $analog_x $analog_y R0
 set corner_x [expr { 0.75 * $die_x1 }]
-set corner_y [expr { $die_y1 * 2.0 / 3.0 }]
+set corner_y [expr { ceil($die_y1 * 2.0 / 3.0 / 0.005 - 1e-6) * 0.005 }]
+if { abs([macro_width $analog] - ($core_x1 - $corner_x)) > 0.001
+     || abs([macro_height $analog] - ($core_y1 - $corner_y)) > 0.001 } {
+  utl::error FLW 11 [format "analog view %.3f x %.3f um does not fill the corner %.3f x %.3f um" \
+    [macro_width $analog] [macro_height $analog] [expr { $core_x1 - $corner_x }] \
+    [expr { $core_y1 - $corner_y }]]
+}
+place_at $analog $corner_x $corner_y R0
 keep_out $corner_x $corner_y $core_x1 $core_y1
-keep_out [expr { $analog_x - $halo }] [expr { $analog_y - $halo }] $core_x1 $core_y1
 
 # The block's own TopMetal1 carries its supply bars, so the core's TopMetal1 straps stop at its
 # edge and the TopMetal2 straps above reach down to the bars.
@@ -144,3 +147,46 @@ set analog_box [$analog getBBox]
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
   [$analog_box xMin] [$analog_box yMin] [$analog_box xMax] [$analog_box yMax]
 
+
+# memory tie cells
+# The floorplan's tie repair gives each constant pin its own tie cell, and the macros' bit masks
+# and delay selects took 1,312 of them (0.012 mm2). Neighbouring constant pins of a macro share one
+# tie cell, up to the Liberty's fanout limit of 8.
+set tie_fanout 8
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set tied [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [llength [$net getITerms]] != 2 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set tie_master [[[$other getInst] getMaster] getName]
+      if { [string match sg13g2_tie* $tie_master] && [$other isOutputSignal] } {
+        set box [$iterm getBBox]
+        dict lappend tied $tie_master [list [expr { [$box xMin] + [$box yMin] }] $iterm $other]
+      }
+    }
+  }
+  dict for {tie_master pins} $tied {
+    set pins [lsort -integer -index 0 $pins]
+    for { set first 0 } { $first < [llength $pins] } { incr first $tie_fanout } {
+      set group [lrange $pins $first [expr { $first + $tie_fanout - 1 }]]
+      set shared_net [[lindex $group 0 2] getNet]
+      foreach entry [lrange $group 1 end] {
+        lassign $entry position iterm tie_iterm
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $shared_net
+        odb::dbInst_destroy [$tie_iterm getInst]
+        odb::dbNet_destroy $old_net
+        incr ties_removed
+      }
+    }
+  }
+}
+utl::info FLW 12 "$ties_removed macro tie cells merged into their neighbours'"

@@ -219,9 +219,13 @@ foreach inst $line_memories {
 result macro_orientation [expr { [llength $orientation_faults] == 0 }] \
   "[llength $line_memories] line memories; faults: $orientation_faults"
 
-# halos on the edges without pins, inside the core
+# Halos on the memories' edges without pins, inside the core. The analog block fills its corner,
+# which is the keep-out, so it has no halo of its own.
 set halo_faults {}
 foreach inst $macros {
+  if { [[$inst getMaster] getName] == "nerine_analog" } {
+    continue
+  }
   lassign [microns [$inst getBBox]] x0 y0 x1 y1
   set edge [pin_edge $inst]
   set others {}
@@ -251,6 +255,15 @@ foreach inst $macros {
   }
 }
 set corner_region [list [expr { 0.75 * $die_x1 }] [expr { $die_y1 * 2.0 / 3.0 }] $core_x1 $core_y1]
+foreach inst $macros {
+  if { [[$inst getMaster] getName] == "nerine_analog" } {
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    if { abs($x0 - [lindex $corner_region 0]) > 0.01 || abs($y0 - [lindex $corner_region 1]) > 0.01
+         || abs($x1 - $core_x1) > 0.01 || abs($y1 - $core_y1) > 0.01 } {
+      lappend halo_faults [format "analog block at %.3f %.3f %.3f %.3f, not the corner" $x0 $y0 $x1 $y1]
+    }
+  }
+}
 set corner_need [expr { ($core_x1 - [lindex $corner_region 0]) * ($core_y1 - [lindex $corner_region 1]) }]
 set corner_have [covered_area $corner_region [concat $keep_outs $macro_boxes]]
 if { $corner_have < $corner_need - 1.0 } {
@@ -471,11 +484,11 @@ for { set chain 0 } { $chain < 8 && [dict size $listed] > 0 } { incr chain } {
     continue
   }
 
-  # the last flop drives the scan-out pad through the test-mode select
+  # the last flop drives the scan-out pad through the test-mode select and the output delay
   set last [$block findInst [lindex $flops end]]
   set out_cone [list [pad_core_net "ul_data\[$chain\]" c2p]]
   set reached 0
-  for { set depth 0 } { $depth < 6 && !$reached } { incr depth } {
+  for { set depth 0 } { $depth < 10 && !$reached } { incr depth } {
     set next {}
     foreach net $out_cone {
       if { $net == "" || $net == "NULL" } {
