@@ -21,10 +21,10 @@ FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/,config.mk pad_order.tcl pad_ring.tc
 	routing_layers.tcl scan_replace.tcl macro_place.tcl pdn.tcl input_registers.tcl) $(wildcard $(ROOT)/views/*)
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix $(ROOT)/flow/,connect_supplies.tcl place_repair.tcl \
 	place_prepare.tcl read_registers.tcl scan_stitch.tcl)
-CTS_INPUTS = $(PLACE_INPUTS) $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl line_blocks.tcl) \
-	$(ROOT)/constraints/func.sdc
+CTS_INPUTS = $(PLACE_INPUTS) $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl line_blocks.tcl \
+	shift_repair.tcl) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc
 ROUTE_INPUTS = $(CTS_INPUTS) $(addprefix $(ROOT)/flow/,route.mk route_capacity.tcl route_repair.tcl \
-	trunk_guides.tcl route_fill.tcl route_antennas.tcl)
+	trunk_guides.tcl route_fill.tcl route_antennas.tcl route_eco.tcl)
 FINAL_INPUTS = $(ROUTE_INPUTS) $(addprefix $(ROOT)/flow/,final.mk tile_fill.py analog_abstract.py) \
 	$(ROOT)/views/nerine_analog.lef
 digest = cat $(1) | sha1sum | cut -d' ' -f1
@@ -36,7 +36,8 @@ stage_report = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl REPORT_STAGE
 	REPORT_MODE=$(3) RUN_LOG_NAME_STEM=report_$(1)_$(3)_$(2) > /dev/null && \
 	grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(3)_$(2).log
 
-.PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean
+.PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean \
+	analog-views bist-netlist
 
 all: final
 
@@ -60,16 +61,21 @@ place: floorplan
 	mkdir -p $(PLACED)
 	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(PLACED)/
 
-# clock trees, the core clock trunk and timing repair on the built trees
+# clock trees, the core clock trunk and timing repair on the built trees, then a hold pass with
+# the shift constraints on a tree stage that has not had one
 cts: place
 	$(if $(call changed,cts,$(CTS_INPUTS)),$(ORFS) clean_cts)
 	$(ORFS) cts
+	if [ ! -f $(BUILD)/cts/4_cts.odb ] || [ $(RESULTS)/4_cts.odb -nt $(BUILD)/cts/4_cts.odb ]; then \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair > /dev/null; fi
 	$(call keep_digest,cts,$(CTS_INPUTS))
 	mkdir -p $(BUILD)/cts
 	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/cts/
 
 # Global route and its repair, judged at each corner in a session of its own before detailed
-# routing starts. Overflow stops the global router itself.
+# routing starts. Overflow stops the global router itself. After detailed routing, ECO rounds on
+# the extracted wires run until one finds nothing to repair or no longer improves.
+ECO_ROUNDS ?= 1 2
 route: cts
 	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)
 	$(ORFS) grt
@@ -77,6 +83,13 @@ route: cts
 	$(call stage_report,5_1_grt,fast,func)
 	! grep -q "^route gate .*: FAIL" $(LOGS)/report_5_1_grt_func_slow.log $(LOGS)/report_5_1_grt_func_fast.log
 	$(ORFS) route
+	if [ ! -f $(BUILD)/route/5_route.odb ] || [ $(RESULTS)/5_route.odb -nt $(BUILD)/route/5_route.odb ]; then \
+		for kind in setup hold; do for round in $(ECO_ROUNDS); do \
+			$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_eco.tcl ECO_KIND=$$kind ECO_ROUND=$$round \
+				CORNERS=$$([ $$kind = setup ] && echo slow || echo fast) \
+				RUN_LOG_NAME_STEM=5_4_eco_$${kind}_$$round > /dev/null || exit 1; \
+			grep -q "^eco: done" $(LOGS)/5_4_eco_$${kind}_$$round.log && break; \
+		done; done; fi
 	$(call keep_digest,route,$(ROUTE_INPUTS))
 	mkdir -p $(BUILD)/route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BUILD)/route/
@@ -102,14 +115,15 @@ $(OBJECTS)/nerine_analog.gds: $(ROOT)/views/nerine_analog.lef $(ROOT)/flow/analo
 signoff: final
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
-# hand-off views: stream, netlist, parasitics, constraints, abstract and a timing model per
-# corner, each corner in a session of its own
+# memory BIST on the final netlist, and the same run with one memory fault
+bist-netlist: final
+	scripts/bist_netlist.sh $(BUILD)/final/6_final.v
+
+# Hand-off views from the final layout and the sign-off run's parasitics: stream, abstract,
+# netlist, a timing model and parasitics per corner and the constraints of each mode, each read
+# back by a tool that uses it (record in views/readback.txt)
 views: final
-	$(foreach corner,slow typ fast,$(ORFS) do-generate_abstract CORNERS=$(corner) &&) true
-	mkdir -p $(BUILD)/views
-	cp $(RESULTS)/nerine.lef $(foreach corner,slow typ fast,$(RESULTS)/nerine_$(corner).lib) $(BUILD)/views/
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(BUILD)/views/
-	cp $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $(BUILD)/views/
+	FINAL=$(BUILD)/final VIEWS=$(BUILD)/views scripts/views.sh
 
 # seal ring round the whole die
 $(OBJECTS)/sealring.gds: $(ROOT)/flow/config.mk
@@ -124,6 +138,12 @@ MODE ?= func
 stage-report:
 	$(call stage_report,$(STAGE),slow,$(MODE))
 	$(call stage_report,$(STAGE),fast,$(MODE))
+
+# the analog corner's LEF, Liberty and model against each other, the RTL's black box and the corner
+analog-views:
+	$(PYTHON_EXE) scripts/check_analog_views.py \
+		--die $$($(ORFS) -s print-DIE_WIDTH | cut -d' ' -f2) $$($(ORFS) -s print-DIE_HEIGHT | cut -d' ' -f2) \
+		--inset $$($(ORFS) -s print-CORE_INSET | cut -d' ' -f2)
 
 # floorplan targets, supplies and constraints on the placed design
 check-floorplan:

@@ -63,6 +63,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# adc input registers
+# The input registers stand in a column along the west core edge, beside their pads, 820 um from
+# end to end. The tree builder drove them from one buffer with its branch buffers along the column,
+# and the registers at the ends saw 193 ps of clock slew at the typical corner. Each run of
+# neighbouring registers therefore gets a buffer of its own beside it.
+set input_registers {}
+foreach bterm [$block getBTerms] {
+  if { ![string match {adc_data*} [$bterm getName]] && [$bterm getName] != "adc_frame" } {
+    continue
+  }
+  foreach pad_iterm [[$bterm getNet] getITerms] {
+    if { [[$pad_iterm getMTerm] getName] != "pad" } {
+      continue
+    }
+    foreach iterm [[[[$pad_iterm getInst] findITerm p2c] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "D"
+           && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] } {
+        lappend input_registers [list [lindex [$inst getLocation] 1] $inst]
+      }
+    }
+  }
+}
+set group_size 5
+set input_entries 0
+set input_registers [lsort -integer -index 0 $input_registers]
+for { set first 0 } { $first < [llength $input_registers] } { incr first $group_size } {
+  set group [lrange $input_registers $first [expr { $first + $group_size - 1 }]]
+  set pins {}
+  set x 0
+  set y 0
+  foreach entry $group {
+    set inst [lindex $entry 1]
+    lappend pins [get_pins [$inst getName]/CLK]
+    set x [expr { max($x, [lindex [$inst getLocation] 0]) }]
+    set y [expr { $y + [lindex $entry 0] / double([llength $group]) }]
+  }
+  set clock_net [[[lindex $group 0 1] findITerm CLK] getNet]
+  incr input_entries
+  insert_buffer -net [$clock_net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 \
+    -buffer_name adc_input_clock_$input_entries -net_name adc_input_entry_$input_entries \
+    -location [list [expr { $x / double($dbu) + 20.0 }] [expr { $y / double($dbu) }]]
+}
+utl::info FLW 45 "[llength $input_registers] adc input registers clocked through $input_entries buffers beside them"
+
 # clock entry into the memory pin channels
 # No layer crosses a line memory block north to south (Metal4 is blocked by the macros and Metal5
 # runs east-west), and the southeast block's channel is closed at the core edge. Built over the

@@ -114,3 +114,16 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) [get_cells -filter "ref_name =~ sg13
   -offset "5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]"
 
 remove_io_rows
+
+# The uplink outputs' delay stages belong to the design and must outlast the removal of the
+# synthesis buffers that follows this script. They are the only delay cells at this point.
+set output_delays 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+    incr output_delays
+  }
+}
+if { $output_delays != 27 } {
+  utl::error FLW 5 "expected 27 uplink output delay cells, found $output_delays"
+}

@@ -22,9 +22,14 @@ foreach pad [$block getInsts] {
     }
   }
   set location [$driver getLocation]
+
+  # the uplink outputs' delay cells are held as drawn, and only for this insertion let go
+  set held [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
     -buffer_name [$pad getName]_drive -net_name [$pad getName]_drive \
     -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
+  $driver setDoNotTouch $held
   incr pad_buffers
 }
 utl::info FLW 33 "$pad_buffers output pads driven by a buffer"

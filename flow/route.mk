@@ -17,3 +17,6 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# post-route ECO rounds extract with the kit's own rules, as sign-off does
+export ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

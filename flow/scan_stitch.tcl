@@ -36,10 +36,10 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     }
   }
 
-  # the tie cell stands in the fan-in of the pad, a few gates back
+  # the tie cell stands in the fan-in of the pad, a few gates back behind the output delay
   set tie ""
   set frontier [list [[$out_pad findITerm c2p] getNet]]
-  for { set level 0 } { $level < 5 && $tie == "" } { incr level } {
+  for { set level 0 } { $level < 9 && $tie == "" } { incr level } {
     set next {}
     foreach net $frontier {
       set driver [net_driver $net]
