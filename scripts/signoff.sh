@@ -30,14 +30,21 @@ step signoff signoff run signoff/nerine.toml --record -j "$cores"
 # supply EM at the workload's power from the run's current files
 step em python3 scripts/em_check.py --ir build/signoff/nerine/ir --def "$final/6_final.def"
 
-# utilization, keep-outs, pin sides and macro orientation on the placed design
-step floorplan make --no-print-directory check-floorplan
+# utilization at 52 +- 1 % of the free area, keep-outs, pin sides, macro orientation and chains on
+# the final layout
+step floorplan env CHECK_ODB="$(pwd)/$final/6_final.odb" UTIL_TOLERANCE=1.0 make --no-print-directory check-floorplan
 
 # four-state reset of the final netlist
 step reset_xcheck env OUT=build/reset_xcheck_final scripts/reset_xcheck.sh "$final/6_final.v"
 
 # a pattern through every scan chain of the final netlist
 step scan_flush scripts/scan_flush.sh "$final/6_final.v" "$final/scan_chains.txt" build/scan_flush_final
+
+# March C- on every memory port in the final netlist, and one memory fault seen by it
+step bist_netlist scripts/bist_netlist.sh "$final/6_final.v" build/bist_netlist_final
+
+# signal and clock wiring on Metal1 to Metal5 only, on the routed database
+step signal_layers env CHECK_DB="$final/6_final.odb" openroad -no_init -no_splash -exit scripts/check_signal_layers.tcl
 
 # core clock trunk on the routed database, TopMetal2 spacing in the stream
 step clock_trunk env CHECK_DB="$final/6_final.odb" openroad -no_init -no_splash -exit scripts/check_clock_trunk.tcl
