@@ -74,7 +74,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach pad_iterm [[$bterm getNet] getITerms] {
-    if { [[$pad_iterm getMTerm] getName] != "pad" } {
+    if { [[$pad_iterm getMTerm] getName] != "pad"
+         || ![string match sg13g2_IOPad* [[[$pad_iterm getInst] getMaster] getName]] } {
       continue
     }
     foreach iterm [[[[$pad_iterm getInst] findITerm p2c] getNet] getITerms] {
