@@ -73,9 +73,10 @@ cts: place
 	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/cts/
 
 # Global route and its repair, judged at each corner in a session of its own before detailed
-# routing starts. Overflow stops the global router itself. After detailed routing, ECO rounds on
-# the extracted wires run until one finds nothing to repair or no longer improves.
-ECO_ROUNDS ?= 1 2
+# routing starts. Overflow stops the global router itself. After detailed routing, ECO rounds repair
+# on the extracted wires and route the die again, until a round finds nothing to repair. A round
+# takes about as long as the route stage, and one is run by default.
+ECO_ROUNDS ?= 1
 route: cts
 	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)
 	$(ORFS) grt
@@ -84,12 +85,13 @@ route: cts
 	! grep -q "^route gate .*: FAIL" $(LOGS)/report_5_1_grt_func_slow.log $(LOGS)/report_5_1_grt_func_fast.log
 	$(ORFS) route
 	if [ ! -f $(BUILD)/route/5_route.odb ] || [ $(RESULTS)/5_route.odb -nt $(BUILD)/route/5_route.odb ]; then \
-		for kind in setup hold; do for round in $(ECO_ROUNDS); do \
-			$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_eco.tcl ECO_KIND=$$kind ECO_ROUND=$$round \
-				CORNERS=$$([ $$kind = setup ] && echo slow || echo fast) \
-				RUN_LOG_NAME_STEM=5_4_eco_$${kind}_$$round > /dev/null || exit 1; \
-			grep -q "^eco: done" $(LOGS)/5_4_eco_$${kind}_$$round.log && break; \
-		done; done; fi
+		for round in $(ECO_ROUNDS); do \
+			$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_eco.tcl ECO_KIND=setup ECO_ROUND=$$round CORNERS=slow \
+				RUN_LOG_NAME_STEM=5_4_eco_setup_$$round > /dev/null || exit 1; \
+			$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_eco.tcl ECO_KIND=hold ECO_ROUND=$$round CORNERS=fast \
+				RUN_LOG_NAME_STEM=5_4_eco_hold_$$round > /dev/null || exit 1; \
+			grep -q "^eco: hold round .* clean" $(LOGS)/5_4_eco_hold_$$round.log && break; \
+		done; fi
 	$(call keep_digest,route,$(ROUTE_INPUTS))
 	mkdir -p $(BUILD)/route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BUILD)/route/
