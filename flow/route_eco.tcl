@@ -18,6 +18,15 @@ set eco_kind $::env(ECO_KIND)
 set eco_round $::env(ECO_ROUND)
 set routed $::env(RESULTS_DIR)/5_route.odb
 set repaired $::env(RESULTS_DIR)/5_eco_setup.odb
+
+# a session whose input has not changed since it last ran has nothing to do
+if { [file exists $repaired] } {
+  set setup_newer [expr { [file mtime $repaired] > [file mtime $routed] }]
+  if { ($eco_kind == "setup" && $setup_newer) || ($eco_kind == "hold" && !$setup_newer) } {
+    puts "eco: done, the $eco_kind session already ran on this layout"
+    exit
+  }
+}
 if { $eco_kind == "hold" } {
   read_db $repaired
 } else {
