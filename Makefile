@@ -18,7 +18,7 @@ OBJECTS = $(BUILD)/objects/ihp-sg13g2/nerine/base
 # The flow does not track its own scripts and views. Each stage keeps a digest of them, and a
 # stage whose inputs' content has changed is cleaned and run again.
 FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/,config.mk pad_order.tcl pad_ring.tcl tracks.tcl \
-	routing_layers.tcl scan_replace.tcl macro_place.tcl pdn.tcl input_registers.tcl) $(wildcard $(ROOT)/views/*)
+	routing_layers.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl input_registers.tcl) $(wildcard $(ROOT)/views/*)
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix $(ROOT)/flow/,connect_supplies.tcl place_repair.tcl \
 	place_prepare.tcl read_registers.tcl scan_stitch.tcl)
 CTS_INPUTS = $(PLACE_INPUTS) $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl line_blocks.tcl \

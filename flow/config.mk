@@ -69,6 +69,7 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_PLACE_HALO = 20 20
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/input_registers.tcl
 
