@@ -37,7 +37,7 @@ stage_report = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl REPORT_STAGE
 	grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(3)_$(2).log
 
 .PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean \
-	analog-views bist-netlist
+	analog-views bist-netlist activity power-integrity
 
 all: final
 
@@ -116,6 +116,28 @@ $(OBJECTS)/nerine_analog.gds: $(ROOT)/views/nerine_analog.lef $(ROOT)/flow/analo
 # project's own scripts
 signoff: final
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+
+# switching activity of the workload's line window on the final netlist, a hand-off view
+activity:
+	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(BUILD)/final/6_final.v \
+		--work $(BUILD)/activity --tests workload --window $(BUILD)/views/workload.saif
+
+# Power of every bench run on the final netlist, drop maps and EM tables, from the outputs of the
+# last sign-off run. The extra window lies inside the first BIST run of test=bist, which starts at
+# about 64 us.
+SIGNOFF_RUN ?= $(ROOT)/build/signoff/nerine
+POWER_INTEGRITY ?= $(ROOT)/build/power_integrity
+power-integrity:
+	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(BUILD)/final/6_final.v \
+		--work $(BUILD)/activity --window $(BUILD)/views/workload.saif \
+		--phases $(POWER_INTEGRITY)/phases --extra bist 70000 240000
+	$(PYTHON_EXE) $(ROOT)/scripts/power_report.py --signoff $(SIGNOFF_RUN) --activity $(BUILD)/activity \
+		--window $(BUILD)/views/workload.saif --phases $(POWER_INTEGRITY)/phases \
+		--tables $(POWER_INTEGRITY) --rst $(POWER_INTEGRITY)/rst
+	$(PYTHON_EXE) $(ROOT)/scripts/ir_map.py --ir $(SIGNOFF_RUN)/ir --def $(BUILD)/final/6_final.def \
+		--pictures $(POWER_INTEGRITY) --tables $(POWER_INTEGRITY) --rst $(POWER_INTEGRITY)/rst
+	$(PYTHON_EXE) $(ROOT)/scripts/em_check.py --ir $(SIGNOFF_RUN)/ir --def $(BUILD)/final/6_final.def \
+		--tables $(POWER_INTEGRITY) --rst $(POWER_INTEGRITY)/rst
 
 # memory BIST on the final netlist, and the same run with one memory fault
 bist-netlist: final

@@ -9,9 +9,13 @@ import re
 import sys
 from collections import defaultdict
 
+import die_layout
+
 # the sign-off currents are at the workload's power, and current scales with power, so the
 # limit of 50% at 1.25 x that power is 40% at the power itself
-SHARE = 0.40
+MARGIN = 1.25
+LIMIT = 0.50
+SHARE = LIMIT / MARGIN
 
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -20,6 +24,9 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 VIA_REACH = 10.0
 BUCKET = 20.0
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+# a pad's connection is the grid between the pad ring and the core box within two I/O cells of it
+PAD_REACH = 160.0
 
 
 class CannotRun(Exception):
@@ -555,6 +562,252 @@ def check_vias(net, vias, placed, limits, results):
                         "amperes": amperes, "limit": limit, "share": amperes / limit})
 
 
+# pads: the current that leaves each bond pad, and the grid that joins the pad ring to the core ring
+
+def crosses(box, row):
+    return inside(box, row[1], row[2]) != inside(box, row[3], row[4])
+
+
+def pad_connections(die, currents, shapes, wire_results):
+    rows = []
+    for name, net, box, edge in die.supply_pads():
+        bond = die.bonds.get("IO_BOND_" + name)
+        if bond is None:
+            raise CannotRun("pad %s has no bond pad IO_BOND_%s in the DEF" % (name, name))
+        wires = currents[net][0]
+        delivered = sum(row[5] for row in wires if crosses(bond, row))
+        if delivered <= 0:
+            raise CannotRun("no current leaves the bond pad of %s" % name)
+
+        # the strip between the pad's inner face and the core box, two I/O cells either side
+        across = 0 if edge in ("west", "east") else 1
+        along = 1 - across
+        face = {"west": box[2], "east": box[0], "south": box[3], "north": box[1]}[edge]
+        # the zone stops 1 um short of the core box, so that the first row's rails stay out
+        core_edge = {"west": die.core[0] - 1, "east": die.core[2] + 1, "south": die.core[1] - 1,
+                     "north": die.core[3] + 1}[edge]
+        low, high = box[along] - PAD_REACH, box[along + 2] + PAD_REACH
+        zone = [0.0] * 4
+        zone[across], zone[across + 2] = min(face, core_edge), max(face, core_edge)
+        zone[along], zone[along + 2] = low, high
+
+        stubs = [(layer, shape) for layer, boxes in shapes[net].items() for shape in boxes
+                 if shape[across] < face < shape[across + 2]
+                 and shape[along] < high and shape[along + 2] > low]
+        layers = sorted({layer for layer, shape in stubs})
+        spans = sorted({(round(shape[along], 2), round(shape[along + 2], 2)) for layer, shape in stubs})
+        through = 0.0
+        for row in wires:
+            start, end = (row[1], row[2]), (row[3], row[4])
+            if row[0] in layers and start[across] != end[across] \
+                    and min(start[across], end[across]) < face < max(start[across], end[across]) \
+                    and low < start[along] < high:
+                through += row[5]
+        grid = [item for item in wire_results if item["net"] == net and inside(zone, item["x"], item["y"])]
+        worst = max(grid, key=lambda item: item["share"]) if grid else None
+        rows.append({"pad": name, "net": net, "edge": edge, "delivered": delivered, "stubs": len(spans),
+                     "layers": layers, "widths": sorted({round(span[1] - span[0], 2) for span in spans}),
+                     "through": through, "worst": worst})
+    if not rows:
+        raise CannotRun("the DEF has no core supply pad")
+    return rows
+
+
+# the north arm's joint: every wire that crosses the analog corner's south edge line
+
+def crossing_kind(die, x, grid):
+    if x < die.core[0]:
+        return "core ring, west side" if grid else "pad ring, west"
+    if x < die.analog[0]:
+        return "straps" if grid else "memory and cell pins"
+    if x <= die.core[2]:
+        return "analog block" if not grid else "straps east of the analog corner"
+    return "core ring and stubs, east" if grid else "pad ring, east"
+
+
+def joint_crossings(die, currents, shapes, limits):
+    line = die.joint_y
+    rows = []
+    for net, (wires, vias) in currents.items():
+        found = defaultdict(float)
+        loose = defaultdict(float)
+        for layer, x0, y0, x1, y1, amperes in wires:
+            if x0 != x1 or not min(y0, y1) < line < max(y0, y1):
+                continue
+            boxes = [box for box in shapes[net].get(layer, [])
+                     if box[0] <= x0 <= box[2] and box[1] < line < box[3]]
+            if boxes:
+                found[layer, max(boxes, key=lambda item: item[3] - item[1])] += amperes
+            else:
+                loose[layer, crossing_kind(die, x0, False)] += amperes
+        if not found:
+            raise CannotRun("no %s grid wire crosses the north arm's joint at y %.2f" % (net, line))
+        for (layer, box), amperes in found.items():
+            width = box[2] - box[0]
+            limit = limits[layer] * 1e-3 * width
+            x = (box[0] + box[2]) / 2
+            rows.append({"net": net, "layer": layer, "x": x, "y": line, "size": width, "amperes": amperes,
+                         "limit": limit, "share": amperes / limit, "grid": True,
+                         "kind": crossing_kind(die, x, True)})
+        for (layer, kind), amperes in loose.items():
+            rows.append({"net": net, "layer": layer, "x": None, "y": line, "size": None, "amperes": amperes,
+                         "limit": None, "share": None, "grid": False, "kind": kind})
+    return rows
+
+
+def channel_metal5(die, shapes):
+    rows = []
+    memories = sorted((box for master, box in die.macros.values() if master.startswith("RM_IHPSG13_2P")),
+                      key=lambda box: (box[1], box[0]))
+    # a channel is the gap between two memories that face each other across it
+    for lower in memories:
+        for upper in memories:
+            gap = upper[1] - lower[3]
+            if lower[0] == upper[0] and 0 < gap <= 150:
+                channel = (lower[0], lower[3], lower[2], upper[1])
+                for net in shapes:
+                    area = 0.0
+                    count = 0
+                    longest = 0.0
+                    for box in shapes[net].get("Metal5", []):
+                        x0, y0 = max(box[0], channel[0]), max(box[1], channel[1])
+                        x1, y1 = min(box[2], channel[2]), min(box[3], channel[3])
+                        if x0 < x1 and y0 < y1:
+                            area += (x1 - x0) * (y1 - y0)
+                            count += 1
+                            longest = max(longest, x1 - x0, y1 - y0)
+                    rows.append({"channel": channel, "net": net, "area": area, "shapes": count,
+                                 "longest": longest,
+                                 "channel_area": (channel[2] - channel[0]) * (channel[3] - channel[1])})
+    if not rows:
+        raise CannotRun("no pair of line memories faces a channel")
+    return rows
+
+
+# a build folder is named from the checkout's root, wherever the checkout lies
+def shown(path):
+    path = os.path.abspath(path)
+    index = path.rfind("/build/")
+    return path[index + 1:] if index >= 0 else path
+
+
+def write_csv(path, header, rows):
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(header)
+        writer.writerows(rows)
+
+
+def rst_table(title, header, rows, source):
+    lines = [".. generated by scripts/em_check.py from %s; do not edit" % source, "",
+             ".. list-table:: %s" % title, "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append("   * - %s" % row[0])
+        lines.extend("     - %s" % value for value in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def write_tables(folder, rst_folder, source, die, wire_results, via_results, pads, joint, channels, count):
+    def scaled(item):
+        return ["%.4f" % (item["amperes"] * 1e3), "%.4f" % (MARGIN * item["amperes"] * 1e3),
+                "%.4f" % (item["limit"] * 1e3), "%.1f" % (100 * MARGIN * item["share"])]
+
+    worst_wires = sorted(wire_results, key=lambda entry: -entry["share"])[:count]
+    worst_vias = sorted(via_results, key=lambda entry: -entry["share"])[:count]
+    worst_rows = []
+    for kind, items, size in (("wire", worst_wires, "%.2f"), ("via", worst_vias, "%d")):
+        for item in items:
+            worst_rows.append([kind, item["net"], item["layer"], size % item["size"], "%.2f" % item["x"],
+                               "%.2f" % item["y"], die.describe(item["x"], item["y"])] + scaled(item))
+    write_csv(os.path.join(folder, "em_worst.csv"),
+              ["kind", "net", "layer", "width_um_or_cuts", "x_um", "y_um", "place", "current_ma",
+               "current_ma_at_1.25x", "limit_ma", "share_pct_at_1.25x"], worst_rows)
+
+    pad_rows = []
+    for row in pads:
+        worst = row["worst"]
+        pad_rows.append([row["pad"], row["net"], row["edge"], "%.2f" % (row["delivered"] * 1e3),
+                         "%.2f" % (MARGIN * row["delivered"] * 1e3), str(row["stubs"]),
+                         " ".join(row["layers"]) or "none",
+                         " ".join("%.2f" % width for width in row["widths"]) or "-",
+                         "%.2f" % (MARGIN * row["through"] * 1e3),
+                         "%s %.2f um at %.1f, %.1f" % (worst["layer"], worst["size"], worst["x"], worst["y"])
+                         if worst else "-",
+                         "%.1f" % (100 * MARGIN * worst["share"]) if worst else "-"])
+    write_csv(os.path.join(folder, "em_pads.csv"),
+              ["pad", "net", "edge", "pad_current_ma", "pad_current_ma_at_1.25x", "stubs", "stub_layers",
+               "stub_widths_um", "stub_current_ma_at_1.25x", "worst_grid_wire", "worst_share_pct_at_1.25x"],
+              pad_rows)
+
+    joint_rows = []
+    for item in sorted(joint, key=lambda entry: (entry["net"], not entry["grid"], entry["x"] or 0)):
+        row = [item["net"], item["kind"], item["layer"]]
+        if item["grid"]:
+            joint_rows.append(row + ["%.2f" % item["x"], "%.2f" % item["size"]] + scaled(item))
+        else:
+            joint_rows.append(row + ["-", "-", "%.4f" % (item["amperes"] * 1e3),
+                                     "%.4f" % (MARGIN * item["amperes"] * 1e3), "-", "-"])
+    write_csv(os.path.join(folder, "em_joint.csv"),
+              ["net", "crossing", "layer", "x_um", "width_um", "current_ma", "current_ma_at_1.25x",
+               "limit_ma", "share_pct_at_1.25x"], joint_rows)
+
+    channel_rows = [["%.1f %.1f %.1f %.1f" % row["channel"], row["net"], "%.0f" % row["area"],
+                     "%.2f" % (100 * row["area"] / row["channel_area"]), str(row["shapes"]),
+                     "%.2f" % row["longest"]] for row in channels]
+    write_csv(os.path.join(folder, "em_channels.csv"),
+              ["channel_um", "net", "metal5_um2", "metal5_pct", "metal5_shapes", "longest_um"], channel_rows)
+
+    if not rst_folder:
+        return
+    os.makedirs(rst_folder, exist_ok=True)
+    for kind, size in (("wire", "width (um)"), ("via", "cuts")):
+        header = ["net", "layer", size, "x, y (um)", "place", "current at 1.25 x (mA)", "limit (mA)",
+                  "share at 1.25 x"]
+        body = [[row[1], row[2], row[3], "%s, %s" % (row[4], row[5]), row[6], row[8], row[9], row[10] + "%"]
+                for row in worst_rows if row[0] == kind]
+        with open(os.path.join(rst_folder, "em_%ss.rst" % kind), "w") as stream:
+            stream.write(rst_table("Worst grid %ss" % kind, header, body, source))
+    body = [[row[0], row[2], row[4], row[5], row[6], row[8], row[9],
+             row[10] + ("%" if row[10] != "-" else "")] for row in pad_rows]
+    with open(os.path.join(rst_folder, "em_pads.rst"), "w") as stream:
+        stream.write(rst_table("Core supply pad connections at 1.25 x",
+                               ["pad", "edge", "pad current (mA)", "stubs", "stub layers",
+                                "stub current (mA)", "worst grid wire within two I/O cells", "share"],
+                               body, source))
+    body = []
+    kinds = ["core ring, west side", "straps", "straps east of the analog corner",
+             "core ring and stubs, east", "pad ring, west", "memory and cell pins", "analog block",
+             "pad ring, east"]
+    for net in sorted({item["net"] for item in joint}):
+        for kind in kinds:
+            items = [item for item in joint if item["net"] == net and item["kind"] == kind]
+            if not items:
+                continue
+            grid = [item for item in items if item["grid"]]
+            layers = sorted({item["layer"] for item in items})
+            worst = max(grid, key=lambda item: item["share"]) if grid else None
+            body.append([net, kind, " ".join(layers), str(len(grid)) if grid else "-",
+                         "%.2f" % (MARGIN * sum(item["amperes"] for item in items) * 1e3),
+                         "%s %.2f um at x %.1f" % (worst["layer"], worst["size"], worst["x"])
+                         if worst else "-",
+                         "%.1f%%" % (100 * MARGIN * worst["share"]) if worst else "-"])
+    with open(os.path.join(rst_folder, "em_joint.rst"), "w") as stream:
+        stream.write(rst_table("Current across the north arm's joint at 1.25 x (y = %.2f um)" % die.joint_y,
+                               ["net", "crossing", "layers", "grid wires", "current (mA)", "worst grid wire",
+                                "share"], body, source))
+
+    body = []
+    for row in channels:
+        x0, y0, x1, y1 = row["channel"]
+        body.append([row["net"], "%.1f to %.1f, %.1f to %.1f" % (x0, x1, y0, y1), "%.0f" % row["area"],
+                     "%.2f%%" % (100 * row["area"] / row["channel_area"]), str(row["shapes"]),
+                     "%.2f" % row["longest"]])
+    with open(os.path.join(rst_folder, "em_channels.rst"), "w") as stream:
+        stream.write(rst_table("Supply Metal5 in the line memories' pin channels", [
+            "net", "channel x, y (um)", "Metal5 (um2)", "of the channel", "shapes", "longest (um)"],
+            body, source))
+
+
 def table_lines(title, results, size_name, size_format, count):
     lines = ["%s, worst %d of %d:" % (title, min(count, len(results)), len(results)),
              "  %-4s %-10s %10s %10s %9s %12s %10s %8s"
@@ -579,6 +832,10 @@ def main():
                         help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--top", type=int, default=20)
+    parser.add_argument("--tables", metavar="DIR",
+                        help="write the worst wires and vias, the pad connections and the north arm's "
+                             "joint as CSV")
+    parser.add_argument("--rst", metavar="DIR", help="write the same tables as reStructuredText excerpts")
     arguments = parser.parse_args()
 
     try:
@@ -625,10 +882,41 @@ def main():
     print("\n".join(table_lines("vias", via_results, "cuts", "%d", arguments.top)))
     print()
 
+    if arguments.tables:
+        try:
+            die = die_layout.Die(arguments.def_path)
+            pads = pad_connections(die, currents, shapes, wire_results)
+            joint = joint_crossings(die, currents, shapes, limits)
+            channels = channel_metal5(die, shapes)
+            os.makedirs(arguments.tables, exist_ok=True)
+            source = "%s and %s" % (shown(arguments.ir), shown(arguments.def_path))
+            write_tables(arguments.tables, arguments.rst, source, die, wire_results, via_results, pads, joint,
+                         channels, arguments.top)
+        except (CannotRun, die_layout.LayoutError, OSError) as error:
+            print("EM FAIL: the tables cannot be made: %s" % error)
+            return 1
+        for row in pads:
+            print("pad %s (%s, %s): %.2f mA, %d stubs on %s, worst grid wire beside it %s"
+                  % (row["pad"], row["net"], row["edge"], row["delivered"] * 1e3, row["stubs"],
+                     " ".join(row["layers"]) or "no layer",
+                     "%.1f%%" % (100 * row["worst"]["share"]) if row["worst"] else "none"))
+        print("(pad and joint figures at the workload's power; the tables give them at %.2f x)" % MARGIN)
+        for net in arguments.nets:
+            straps = [item for item in joint
+                      if item["net"] == net and item["kind"] in ("straps", "core ring, west side")]
+            print("north arm joint (%s, y %.2f): %.2f mA on %d straps and the west ring side, worst %.1f%%"
+                  % (net, die.joint_y, sum(item["amperes"] for item in straps) * 1e3, len(straps),
+                     100 * max(item["share"] for item in straps)))
+        print("tables in %s%s" % (arguments.tables,
+                                  ", excerpts in %s" % arguments.rst if arguments.rst else ""))
+        print()
+
     over = [item for item in wire_results + via_results if item["share"] > SHARE]
     worst = max(wire_results + via_results, key=lambda entry: entry["share"])
-    summary = "worst %.1f%% (%s %s at %.2f, %.2f), limit %.0f%% of the DC limit at the workload's power" % (
-        100 * worst["share"], worst["net"], worst["layer"], worst["x"], worst["y"], 100 * SHARE)
+    summary = ("worst %.1f%% (%s %s at %.2f, %.2f), limit %.0f%% of the DC limit at the workload's power "
+               "(%.1f%% against %.0f%% at %.2f x)" % (
+                   100 * worst["share"], worst["net"], worst["layer"], worst["x"], worst["y"], 100 * SHARE,
+                   100 * MARGIN * worst["share"], 100 * LIMIT, MARGIN))
     if over:
         print("EM FAIL: %d of %d wires and vias over the limit, %s"
               % (len(over), len(wire_results) + len(via_results), summary))
