@@ -27,6 +27,14 @@ gds = "build/nerine/final/nerine_analog.gds"
 lib = { slow = "views/nerine_analog_slow.lib", typical = "views/nerine_analog_typ.lib", fast = "views/nerine_analog_fast.lib" }
 model = ["tb/nerine_analog_model.v"]
 
+# Power is read over the workload run's line window (line packet 0 starting to line packet 2
+# starting, 5,120 core cycles), where every lane mixes, the line buffer fills and the uplink
+# drains; the configuration phase before it draws less.
+[power]
+workload = "test=workload"
+from_ns = 30030
+to_ns = 81230
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
