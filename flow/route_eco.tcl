@@ -27,10 +27,10 @@ if { [file exists $repaired] } {
     exit
   }
 }
-if { $eco_kind == "hold" } {
-  read_db $repaired
-} else {
+if { $eco_kind == "setup" } {
   read_db $routed
+} else {
+  read_db $repaired
 }
 set block [ord::get_db_block]
 
@@ -58,14 +58,18 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# the functional constraints as sign-off reads them, scan_en held low
+# the constraints of the mode as sign-off reads them, scan_en held low in the functional one
 set ::clock_tree_built 1
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-read_sdc $::env(SDC_FILE)
+if { $eco_kind == "shift" } {
+  read_sdc $::env(SHIFT_SDC_FILE)
+} else {
+  read_sdc $::env(SDC_FILE)
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if { $eco_kind == "hold" } {
+if { $eco_kind != "setup" } {
   set before [dict create hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
     hold_tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
   set clean [expr { [dict get $before hold] >= 0.0 }]
@@ -110,7 +114,7 @@ if { !$clean } {
   # The die is routed again after the repair, and its new wires differ from those repaired on (a
   # trial with small margins went from -2.72 ns and 284 slew and capacitance misses before the
   # repair to -2.16 ns and 386 after routing again), so the repair keeps wide margins.
-  if { $eco_kind == "hold" } {
+  if { $eco_kind != "setup" } {
     repair_with_reach repair_timing -hold -hold_margin 0.1 -verbose
   } else {
     repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -128,17 +132,36 @@ dict for {name state} [cell_states $block] {
 }
 utl::info FLW 72 "eco $eco_kind round $eco_round: $changed cells new, moved or resized"
 
-if { $eco_kind == "setup" } {
-  set marker [open $::env(RESULTS_DIR)/5_eco_setup.changed w]
+# The setup session hands its placement to a shift session, which repairs the hold checks of the
+# shift mode with both corners loaded (no forwarded clock there): the scan inputs to the first
+# flops of the chains missed hold by -1.41 ns at the slow corner after routing in the trial,
+# although the tree stage's pass had met them on the placement's estimate. Constraints cannot be
+# swapped within a session, so it runs as a session of its own.
+if { $eco_kind != "hold" } {
+  set marker [open $::env(RESULTS_DIR)/5_eco_setup.changed [expr { $eco_kind == "setup" ? "w" : "a" }]]
   puts $marker $changed
   close $marker
   write_db $repaired
-  puts "eco: setup round $eco_round [expr { $clean ? "clean" : "repaired" }]"
+  puts "eco: $eco_kind round $eco_round [expr { $clean ? "clean" : "repaired" }]"
+  if { $eco_kind == "setup" } {
+    set ::env(ECO_KIND) shift
+    set ::env(CORNERS) "slow fast"
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco.tcl \
+      > $::env(LOG_DIR)/5_4_eco_shift_$eco_round.log 2>@ stderr
+    set shift_log [open $::env(LOG_DIR)/5_4_eco_shift_$eco_round.log]
+    set shift_done [regexp -line {^eco: shift round} [read $shift_log]]
+    close $shift_log
+    if { !$shift_done } {
+      error "eco shift session of round $eco_round did not finish"
+    }
+  }
   exit
 }
 
 set marker [open $::env(RESULTS_DIR)/5_eco_setup.changed]
-set changed [expr { $changed + [string trim [read $marker]] }]
+foreach count [split [string trim [read $marker]] \n] {
+  set changed [expr { $changed + $count }]
+}
 close $marker
 if { $changed == 0 } {
   puts "eco: hold round $eco_round clean, nothing changed"
