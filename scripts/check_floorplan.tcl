@@ -337,7 +337,25 @@ foreach bterm [$block getBTerms] {
     }
     set p2c [[$iterm getInst] findITerm p2c]
     lassign [microns [$p2c getBBox]] px0 py0 px1 py1
-    foreach load [[$p2c getNet] getITerms] {
+
+    # the register's D, behind the buffers and hold delay cells that repair added on a final layout
+    set loads {}
+    set frontier [list [$p2c getNet]]
+    for { set depth 0 } { $depth < 10 && [llength $frontier] > 0 } { incr depth } {
+      set next {}
+      foreach net $frontier {
+        foreach load [$net getITerms] {
+          set load_master [[[$load getInst] getMaster] getName]
+          if { [$load isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $load_master] } {
+            lappend next [[[$load getInst] findITerm X] getNet]
+          } else {
+            lappend loads $load
+          }
+        }
+      }
+      set frontier $next
+    }
+    foreach load $loads {
       if { [[$load getMTerm] getName] != "D" || ![string match *dfrbp* [[[$load getInst] getMaster] getName]] } {
         continue
       }
@@ -395,7 +413,7 @@ foreach iterm [$scan_net getITerms] {
   }
 }
 
-# the scan enable net and the buffers that repair hung on it
+# the scan enable net and the buffers and hold delay cells that repair hung on it
 set enable_nets [dict create]
 set pending [list $scan_enable]
 while { [llength $pending] > 0 } {
@@ -407,7 +425,7 @@ while { [llength $pending] > 0 } {
   dict set enable_nets [$net getName] 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
       lappend pending [[$inst findITerm X] getNet]
     }
   }
