@@ -2,9 +2,9 @@ nerine-ddc design review
 ========================
 
 Before design work began, the plan was checked against the requirements by working concrete cases
-through it, and each fault that could be shown was fixed as listed below. The last three rows
-come from the reports of the first full pass, after RTL freeze, and were worked through the same
-way before the design was changed.
+through it, and each fault that could be shown was fixed as listed below. The rows from "port-B
+clock in test mode" on come from the reports of the full passes, after RTL freeze, and were worked
+through the same way before the design was changed.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +176,29 @@ way before the design was changed.
      - medium
      - The test muxes take the core clock beside the trunk buffer, ahead of the core tree's root.
      - sign-off slack and clocks checks in shift mode
+   * - port-B read request across both blocks
+     - The framer's port-B address and enables leave one register and one ``sg13g2_buf_2`` for six
+       memories in both blocks (release run: 1.03 pF, 5.67 ns of slew at ``B_ADDR[8]``), and the
+       repair at global route does not buffer them once its legalizer has moved its wire buffers
+       off the northwest block.
+     - high
+     - The framer keeps one copy of the read request for each block (``rd_men_south``,
+       ``rd_addr_south``, ``rd_men_north``, ``rd_addr_north``), held apart from synthesis's register
+       merging, and each is placed at its block.
+     - sign-off electrical and slack checks; bench, coverage and mutants
+   * - uplink data against the forwarded clock
+     - The forwarded ``ul_clk`` leaves through the rise of its pad while data may fall, and the
+       data's pad edge overtakes the clock's at the fast corner (release run: output hold -0.18 ns
+       at 5 pF, -0.40 ns at the pad's specified 2 pF on the same layout).
+     - medium
+     - The data and ``ul_valid`` leave through three delay cells each, so they change at the pins
+       after the clock edge at every corner, inside the 0 to 4.0 ns budget; the board load is the
+       pad's specified 2 pF.
+     - sign-off port budgets and hold at every corner
+   * - analog corner larger than the corner
+     - The analog block's view (360 x 620 um) exceeded the northeast quarter-width, third-height
+       corner (335 x 567 um inside the core box), and its keep-out took another 0.05 mm2 of core.
+     - medium
+     - The view is generated to the corner inside the floorplan's core box and placed as the
+       keep-out, with a check of view, model and RTL instance against the corner.
+     - ``make analog-views``, floorplan check

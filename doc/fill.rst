@@ -98,7 +98,7 @@ abstract from ``views/nerine_analog.lef``, with the layer numbers of the kit's s
 
    * - Shape
      - Layer/datatype
-   * - outline, 360 x 620 um
+   * - outline, the LEF's size (343.68 x 565.865 um)
      - 189/4 (prBoundary.boundary, as in the kit's memories)
    * - signal pins, Metal2 on the south edge
      - 10/0 and 10/2, with the pin name as text on 10/25

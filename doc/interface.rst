@@ -4,7 +4,8 @@ nerine-ddc interface specification
 nerine-ddc takes ADC frames on a 16-bit source-synchronous bus, is configured by nibble-wide
 packets on the downlink and sends readout lines and status in byte-wide packets on the uplink.
 Every signal pin is a plain input or output. The design behind the pins is given in the
-nerine-ddc specification.
+nerine-ddc specification, and the pad positions, supplies and board conditions in the nerine-ddc
+integration notes.
 
 Ports
 -----
@@ -17,12 +18,14 @@ Ports
      - width
      - clock
      - pad edge
+     - in reset
      - description
    * - ``adc_data``
      - in
      - 16
      - ``adc_clk``
      - west
+     - not sampled
      - ADC sample, two's complement, one word per cycle. Bits 7:0 are the scan inputs of chains 0
        to 7 in test mode.
    * - ``adc_frame``
@@ -30,66 +33,79 @@ Ports
      - 1
      - ``adc_clk``
      - west
+     - not sampled
      - frame marker, high with the word of slot 0
    * - ``adc_clk``
      - in
      - 1
      - (clock)
      - west
-     - forwarded ADC clock, 100 MHz, from the core clock's source at an unknown phase
+     - need not run
+     - forwarded ADC clock, 100 MHz, from the core clock's source at an unknown phase. Unused in
+       test mode.
    * - ``dl_data``
      - in
      - 4
      - ``dl_clk``
      - east
+     - not sampled
      - downlink nibble
    * - ``dl_strobe``
      - in
      - 1
      - ``dl_clk``
      - east
+     - not sampled
      - high for the 13 nibbles of a packet
    * - ``dl_clk``
      - in
      - 1
      - (clock)
      - east
-     - link clock from the host, 80 to 100 MHz
+     - need not run
+     - link clock from the host, 80 to 100 MHz. Unused in test mode.
    * - ``ul_data``
      - out
      - 8
      - ``ul_clk``
      - east
+     - 0
      - uplink byte, 0 when idle. Scan outputs of chains 0 to 7 in test mode.
    * - ``ul_valid``
      - out
      - 1
      - ``ul_clk``
      - east
-     - high for each byte of a packet
+     - 0
+     - high for each byte of a packet. In test mode it shows its flop, which is part of a scan
+       chain, and carries no meaning.
    * - ``ul_clk``
      - out
      - 1
      - (clock)
      - east
+     - follows ``dl_clk``
      - link clock forwarded with the uplink. Follows ``core_clk`` in test mode.
    * - ``core_clk``
      - in
      - 1
      - (clock)
      - south
+     - need not run
      - core clock, 100 MHz, or 25 MHz shift clock in test mode
    * - ``rst_n``
      - in
      - 1
      - asynchronous
      - south
+     - 0
      - reset, active low
    * - ``test_mode``
      - in
      - 1
      - static
      - north
+     - 0 in operation
      - 0 in operation and never switched while the chip runs. At 1 the adc and link domains are
        clocked from ``core_clk`` and the reset synchronizers are bypassed, so ``ul_clk`` follows
        ``core_clk`` and ``ul_data`` carries the scan outputs.
@@ -98,17 +114,20 @@ Ports
      - 1
      - ``core_clk``
      - north
+     - 0 in operation
      - scan shift enable, 0 in operation
    * - ``strap``
      - in
      - 4
      - static
      - north
+     - tied
      - device address, compared with nibble 0 of each downlink packet
 
 Inputs are sampled on the rising edge of their clock, and outputs are launched on the rising edge
 of the link clock, which also leaves as ``ul_clk``. The delays below are measured at the pins from
-the rising edge of the reference clock.
+the rising edge of the reference clock. In ``shift`` the reference of every port is the
+``core_clk`` pin, at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -129,12 +148,20 @@ the rising edge of the reference clock.
      - ``ul_data``, ``ul_valid``
      - ``ul_clk``
      - the receiver needs 4.0 ns setup and no hold at the next edge
+   * - func
+     - ``strap``, ``test_mode``, ``scan_en``
+     - none
+     - held for as long as the chip runs
+   * - func
+     - ``rst_n``
+     - none
+     - asynchronous, released through a synchronizer in each domain
    * - shift
-     - ``adc_data[7:0]``
+     - ``adc_data``, ``adc_frame``, ``dl_data``, ``dl_strobe``, ``scan_en``, ``rst_n``
      - ``core_clk``
      - inputs change 0 to 10 ns after the edge
    * - shift
-     - ``ul_data[7:0]``
+     - ``ul_data``, ``ul_valid``, ``ul_clk``
      - ``core_clk``
      - the tester needs 10 ns setup and no hold at the next edge
 
@@ -169,7 +196,8 @@ The CRC-8 has the polynomial x^8 + x^2 + x + 1 (0x07), initial value 0, no refle
 XOR. It covers the 44 bits of nibbles 0 to 10, most significant bit first. This equals CRC-8/SMBUS
 over the six bytes formed by a zero nibble followed by nibbles 0 to 10. With ``strap`` at 5, a
 write of 7 to ``LINE_LENGTH`` is sent as 5 1 0 0 0 0 0 0 0 0 7 A A, a write of 1 to ``CONTROL`` as
-5 1 1 0 0 0 0 0 0 0 1 D A, and a status request as 5 1 3 0 0 0 0 0 0 0 0 1 9.
+5 1 1 0 0 0 0 0 0 0 1 D A, a write of 2 to ``CONTROL`` (BIST start) as 5 1 1 0 0 0 0 0 0 0 2 D 3,
+and a status request as 5 1 3 0 0 0 0 0 0 0 0 1 9.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +205,8 @@ write of 7 to ``LINE_LENGTH`` is sent as 5 1 0 0 0 0 0 0 0 0 7 A A, a write of 1
    * - packet
      - outcome
      - CRC error count
-   * - ``dl_strobe`` high for other than 13 cycles
+   * - ``dl_strobe`` high for other than 13 cycles, also when it drops for a cycle inside a
+       packet
      - dropped
      - unchanged
    * - 13 nibbles, CRC wrong, any address
@@ -195,14 +224,18 @@ write of 7 to ``LINE_LENGTH`` is sent as 5 1 0 0 0 0 0 0 0 0 7 A A, a write of 1
      - unchanged
 
 An accepted write takes effect in the core at most two link cycles and six core cycles after the
-first rising edge of ``dl_clk`` that samples ``dl_strobe`` low.
+first rising edge of ``dl_clk`` that samples ``dl_strobe`` low. Every accepted packet is passed to
+the core, also one whose address is not a register, and the core ignores the addresses that it
+does not decode.
 
 Registers
 ---------
 
 The registers are write-only. Status is read through status packets. Lane registers exist for
-lanes 0 to ``LANES`` - 1. Writes to other lanes, to addresses not listed and to bits not listed are
-ignored.
+lanes 0 to ``LANES`` - 1, which is addresses 0x00 to 0x07 at ``LANES`` = 2. Writes to other lanes,
+to addresses not listed and to bits not listed are ignored. A write register holds its value
+until the next write or reset. A command bit acts once when it is written as 1, and writing 0 has
+no effect.
 
 .. list-table::
    :header-rows: 1
@@ -211,55 +244,78 @@ ignored.
      - name
      - bits
      - reset
+     - access
      - effect
      - takes effect
    * - 0x00 + 4l
      - ``FREQ(l)``
      - 31:0
      - 0
+     - write
      - NCO frequency word of lane l, phase step per frame, 2^32 is one turn
      - at the next slot 0
    * - 0x01 + 4l
      - ``KP(l)``
      - 15:0
      - 0
+     - write
      - proportional gain of lane l, unsigned
      - at the next slot 0
    * - 0x02 + 4l
      - ``KI(l)``
      - 15:0
      - 0
+     - write
      - integral gain of lane l, unsigned
      - at the next slot 0
    * - 0x03 + 4l
      - ``REF_SEL(l)``
      - 0
      - 0
+     - write
      - transmit reference (slot 0 or 1) for lane l's phase loop
      - at the next slot 0
    * - 0x10
      - ``LINE_LENGTH``
      - 7:0
      - 0
+     - write
      - points per line less one (1 to 256 points)
      - captured by each ``LINE_ARM``
    * - 0x11
-     - ``CONTROL``
-     - 0 ``LINE_ARM``, 1 ``BIST_START``, 2 ``STATUS_CLEAR``
+     - ``CONTROL.LINE_ARM``
      - 0
-     - commands, each acting when written as 1. ``STATUS_CLEAR`` clears the sticky bits and the
-       CRC error count.
-     - when the write reaches the core. The CRC error count clears at the packet's end.
+     - none
+     - command
+     - arms one line (see Lines), or is refused and sets ``arm_refused``
+     - when the write reaches the core
+   * - 0x11
+     - ``CONTROL.BIST_START``
+     - 1
+     - none
+     - command
+     - starts a memory BIST run (see Status), or is refused and sets ``bist_refused``
+     - when the write reaches the core
+   * - 0x11
+     - ``CONTROL.STATUS_CLEAR``
+     - 2
+     - none
+     - command
+     - clears ``adc_overflow``, ``realign``, the sticky ``overtake``, ``arm_refused``,
+       ``bist_refused`` and the CRC error count
+     - the flags when the write reaches the core, the CRC error count at the packet's end
    * - 0x12
      - ``BIAS_EN``
      - 0
      - 0
+     - write
      - enable of the analog bias and temperature-sense block
      - when the write reaches the core
    * - 0x13
      - ``STATUS_REQUEST``
+     - none, data ignored
      - none
-     - none
+     - request
      - requests a status packet
      - at the packet's end, in the link domain
 
@@ -325,20 +381,23 @@ the header and payload bytes. It is sent least significant byte first, so the CR
 packet including its CRC is always 0x2144DF1C. Just after reset with ``strap`` at 5 and 2 lanes,
 a status packet is A5 53 00 00 02 00 00 00 00 00 05 00 7A 4D 8E 45.
 
-Bytes 5 to 9 come from a snapshot of the core's status taken just before the header. A line packet
-is sent as soon as the line is complete and the framer is free, and a waiting line packet goes
-before a waiting status request.
+Bytes 5 to 9 come from a snapshot of the core's status taken just before the header. Bytes 10 and
+11 are read in the link domain as they are sent, so a CRC error counted during the header can
+appear in byte 11 of the same packet. A line packet is started once the line-ready event (element
+0 of the line's last unit written) has reached the framer and the framer is free, and a waiting
+line packet goes before a waiting status request.
 
 Lines
 -----
 
 An accepted ``LINE_ARM`` arms one line with the length held in ``LINE_LENGTH`` at that moment. The
 line starts at the first lane-0 decimation after the command and after the last word of the line
-before it, so lines armed in time run back to back at one point every 320 core cycles. Two lines
-can hold an arming slot at once. A line gives up its slot when the first word of its last unit
-is written, which is before its packet starts. An arm is accepted when a slot is free and refused
-otherwise, and it is always refused during BIST, its comb clear and the 96 frames of settling. A
-host that arms two lines and then one more whenever a line packet starts is never refused.
+before it, so lines armed in time run back to back at one point every 320 core cycles. Lines are
+numbered from 0 after reset, modulo 256, and a refused arm takes no number. Two lines can hold an
+arming slot at once. A line gives up its slot when the first word of its last unit is written,
+which is before its packet starts. An arm is accepted when a slot is free and refused otherwise,
+and it is always refused during BIST, its comb clear and the 96 frames of settling. A host that
+arms two lines and then one more whenever a line packet starts is never refused.
 
 With lines back to back, each line must be long enough that the framer has finished sending the
 line before it when it completes. That needs at least ``LANES`` x L/8 + 1 points, L being the length
@@ -352,6 +411,10 @@ between two lines fits within this rule. When the host breaks the rule, the foll
 * The framer holds one waiting line. A line that completes while another waits replaces it, and
   the replaced line is never sent. The host sees a gap in the line numbers, and the replacing line
   has ``overtake`` set. A waiting line is replaced only after its data have been overwritten.
+
+The overtake check is conservative. It sees the drain position a few core cycles late, so a unit
+that was read just before it was overwritten can still be reported, but an overwritten unit that
+was not yet read is always reported.
 
 Status
 ------
@@ -400,7 +463,8 @@ Status
 
 Reset clears every flag, the fail map and the CRC error count. A fail-map bit is set when a read
 of that memory returns a wrong value, bits 0 to 7 for ``u_line_mem0`` to ``u_line_mem7`` and bits
-8 and 9 for ``u_comb_mem0`` and ``u_comb_mem1``. The CRC error count saturates at 255.
+8 and 9 for ``u_comb_mem0`` and ``u_comb_mem1``. The map is cleared by the next accepted
+``BIST_START`` and not by ``STATUS_CLEAR``. The CRC error count saturates at 255.
 
 ``temp_valid`` is 1 once a temperature code has been captured since ``BIAS_EN`` was set, and 0
 while ``BIAS_EN`` is 0. ``temp_code`` holds the last code captured, also after ``BIAS_EN`` is
@@ -411,15 +475,17 @@ shows ``temp_valid`` 0.
 
 A BIST run takes 21,145 core cycles (0.21 ms) with both clocks at 100 MHz. ``bist_done`` rises at
 its end. Arms are refused from the start until about 22,160 core cycles after it, while the run
-goes on, the comb memories are cleared and the comb settles for 96 frames.
+goes on, the comb memories are cleared and the comb settles for 96 frames. The run overwrites all
+ten memories. The settling counts frames, so it ends only while ADC frames arrive, and the run
+changes the port-B clock twice, so it goes on only while ``dl_clk`` runs.
 
 Reset and readiness
 -------------------
 
 ``rst_n`` must stay low for at least 100 ns. It acts at once on every domain, so a packet being
 sent stops with ``ul_valid`` low, a downlink packet in progress is lost, and every register, flag,
-count and line number returns to its reset value. After ``rst_n`` rises with the clocks running
-at 100 MHz, the ports become ready in the order below.
+count and line number returns to its reset value. ``ul_clk`` keeps following ``dl_clk``. After
+``rst_n`` rises with the clocks running at 100 MHz, the ports become ready in the order below.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +508,8 @@ at 100 MHz, the ports become ready in the order below.
      - ``ul_valid`` stays low until the first packet, which needs a status request or a line.
 
 Each domain leaves reset on its own clock, so a domain whose clock is stopped while ``rst_n``
-rises stays in reset until two edges of its clock arrive. The others work on.
+rises stays in reset until two edges of its clock arrive. The others work on. This is the only
+way in which one domain is in reset while another runs, because ``rst_n`` resets every domain.
 
 .. list-table::
    :header-rows: 1
@@ -464,17 +531,38 @@ rises stays in reset until two edges of its clock arrive. The others work on.
 Requests that meet
 ------------------
 
+Requests that reach one register, memory or queue in the same cycle or while an earlier one is
+still in progress have the outcomes below. Where a row says the order is free, every order gives
+the same result.
+
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
+   * - two accepted writes in a row
+     - applied in packet order. Packets are at least 14 link cycles apart and the core takes a
+       write within 6 core cycles, so no write overtakes another.
+   * - two writes to one register
+     - The later value stays. A lane register is used from the next slot 0, so of two writes
+       within one frame only the later is used, and ``LINE_LENGTH`` written twice between arms is
+       captured with the later value.
+   * - writes to different registers
+     - The order is free for the values held, since each register keeps its own last value.
+       Writes in separate packets can fall on either side of a slot 0, so one frame can use a new
+       ``FREQ`` with an old ``KP``. A ``LINE_LENGTH`` write must precede the ``LINE_ARM`` that is
+       to capture it.
    * - lane register write during a frame
      - The lane latches ``FREQ``, ``KP``, ``KI`` and ``REF_SEL`` together at slot 0, so a frame
        never mixes old and new values. A write that reaches the register at the latching edge
        applies from the frame after.
+   * - lane register write during a line fill or drain
+     - applied at the next slot 0. The line goes on, and its later points are taken with the new
+       values. No flag is set.
    * - ``LINE_LENGTH`` write during a fill or a drain
      - Lines already armed keep their length. The new value is captured by the next ``LINE_ARM``.
+   * - ``BIAS_EN`` write during a line or a BIST run
+     - no effect on either. ``temp_valid`` drops in the cycle after ``BIAS_EN`` is cleared.
    * - ``LINE_ARM`` while no line holds an arming slot
      - The line starts at the first lane-0 decimation after the command and after the last word of
        any line still being written, whether or not the line before is still draining.
@@ -489,26 +577,38 @@ Requests that meet
    * - ``LINE_ARM`` during BIST, its comb clear or the 96 frames of settling
      - refused, ``arm_refused`` set
    * - line writes reaching a unit of the line before that is not yet sent
-     - Writing goes on. The next line's header and the sticky status carry ``overtake``.
+     - Writing goes on. The next line's header and the sticky status carry ``overtake``. A port-B
+       read that meets a port-A write of the same word returns undefined data, and the line is
+       reported in the same way.
    * - a line completing while another line waits to be sent
      - The waiting line is dropped and its number is missing from the uplink. The new line carries
        ``overtake``.
+   * - a line ready and a status request waiting together
+     - The line packet goes first.
    * - ``BIST_START`` while a line is armed, running or draining, or during a run
-     - refused, ``bist_refused`` set, lines intact
+     - refused, ``bist_refused`` set, lines intact. Draining ends when the last unit has been read
+       into the framer, so a start can be accepted while the framer still sends that unit and the
+       CRC. The packet is not affected, because port B is not switched before the line memories'
+       port-A phase of the run has ended.
    * - ``BIST_START`` during the comb clear or settling after a run
      - accepted, a new run starts and the result bits clear
+   * - ``dl_clk`` stopped during a BIST run
+     - The run waits at its next port-B clock change, with ``bist_busy`` high, and goes on when the
+       clock runs again. Only ``rst_n`` ends it earlier.
+   * - ADC frames stopped during the settling after a run
+     - The settling waits, and arms stay refused until 96 frames have arrived.
    * - several bits in one ``CONTROL`` write
      - All bits act in the same cycle, each against the state before the write. ``BIST_START`` is
-       refused when the same write sets ``LINE_ARM``. A refusal caused by the write sets its flag
-       even if ``STATUS_CLEAR`` is in the same write.
+       refused when the same write sets ``LINE_ARM``, even if the arm is refused too. A refusal
+       caused by the write sets its flag even if ``STATUS_CLEAR`` is in the same write.
    * - ``STATUS_CLEAR`` in the cycle of a new event
      - The event wins and its flag stays set.
+   * - ``STATUS_CLEAR`` during a line
+     - The sticky flags clear. A line packet's own overtake bit is not sticky and is not affected.
    * - ``STATUS_CLEAR`` and a CRC error
      - They cannot meet, because each is taken at the end of its own packet.
    * - downlink packet during reset or before the core is ready
      - ignored whole, not counted as a CRC error
-   * - two accepted writes in a row
-     - applied in packet order
    * - ``STATUS_REQUEST`` during a line packet
      - The status packet follows the line packet, and any line ready by then goes first.
    * - ``STATUS_REQUEST`` while one is waiting
@@ -517,3 +617,12 @@ Requests that meet
      - a second status packet follows
    * - status change during a snapshot
      - The snapshot takes every bit in one core cycle. A later change appears in the next packet.
+   * - ADC word arriving at a full FIFO
+     - The word is dropped and ``adc_overflow`` is set. Unless a whole number of frames is dropped,
+       the slots then lose their alignment to the markers and ``realign`` is set too.
+   * - ADC FIFO running empty
+     - Reading stops and starts again once four words are held. The sample stream and the
+       datapath pause, and no word is lost or flagged.
+   * - ``rst_n`` during traffic
+     - Every domain is reset at once (see Reset and readiness). A packet being sent is cut off,
+       and lines, arms and a BIST run in progress are lost.

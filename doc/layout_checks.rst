@@ -132,3 +132,26 @@ Both scripts passed on the release run's routed and filled layout: the trunk run
 under 5 um beside the 195 TopMetal2 lines wider than 5 um none runs over 50 um. The clock slew check
 of the sign-off command found 192.8 ps at typical at three ADC input flops (run record "Release
 run").
+
+Signal layers
+-------------
+
+Signals and clocks route on Metal1 to Metal5, and Metal5, TopMetal1 and TopMetal2 carry the grid
+and its pad connections. The sign-off command's top-layer check counts the die's ports, and every
+port's pin on this die is a bond pad on TopMetal2, so it cannot judge the signal layers here.
+``scripts/check_signal_layers.tcl`` reads the routed database and walks the wires and vias of
+every signal and clock net, routed wiring and special wiring alike, and fails on any shape on
+TopVia1, TopMetal1, TopVia2 or TopMetal2. The pad cells' own pins and obstructions belong to their
+masters and are not wiring, so they are not read. It prints the shape count per layer and the
+first offending nets, and exits non-zero on a breach or a database that cannot be read. It was
+seen to fail on copies of the release database with a TopMetal1 segment, a TopVia1 via and a
+TopMetal2 special wire added to signal and clock nets, and it takes about 20 s.
+
+Utilization
+-----------
+
+The floorplan check of CI measures utilization on the placed design and accepts 52% +- 3, because
+the clock trees, hold buffers and repairs that follow add about 7% to the cell area. ``make
+signoff`` runs the same check on the final layout, after the post-route ECO, with the band of
+52% +- 1 that the specification sets. Cell area counts every standard cell but fill cells, and the
+free area is the core box less the macros, their halos and the analog corner.

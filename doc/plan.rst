@@ -493,6 +493,13 @@ at an unknown phase, so the FIFO neither fills nor drains. In test mode the adc 
 are clocked from ``core_clk`` through a ``clock_mux`` (one ``sg13g2_mux2_2``, ``u_mux``) at the root
 of each tree, ``u_adc_clk_mux`` and ``u_link_clk_mux`` in ``nerine_core``. The ``ul_clk`` pad is
 driven from the link clock net after its mux, so ``ul_clk`` follows ``core_clk`` in test mode.
+The uplink data and ``ul_valid`` are launched on the rising edge of ``link_clk`` and leave the core
+through three ``sg13g2_dlygate4sd3_1`` each (``output_delay``), so that at the pins they change
+after the ``ul_clk`` edge that launched them at every corner. Without the delay, the data's pad
+edge overtook the clock's at the fast corner by 0.18 ns at 5 pF and 0.40 ns at 2 pF, because the
+clock leaves through the rise of the pad while the data may fall. The delay moves the change
+about 0.9 ns later at the fast corner and 2 ns later at the slow one, inside the window of the
+4.0 ns output budget.
 ``test_mode`` is static in operation and is never switched while the chip runs.
 
 Port B of the line memories is clocked by ``u_line_b_clk_switch``, a glitch-free ``clock_switch``
@@ -522,6 +529,12 @@ steps between rows of routing cells at its ends. The trees are built from ``sg13
 Liberty's fanout limit of 8 applies to clock nets too. ``adc_clk`` has a small tree at the west
 pads, and ``link_clk`` reaches the downlink receiver, the framer and, through the switch, the eight
 port-B clocks.
+
+The 17 ADC input flops stand in a column along the west core edge, about 820 um from end to end.
+Driven from one tree buffer with branch buffers along the column, the flops at its ends saw
+193 ps of clock slew at the typical corner, over the 150 ps limit. Each run of five neighbouring
+input flops therefore takes its clock from an ``sg13g2_buf_16`` of its own beside them
+(``adc_input_clock``, four in all), placed before the tree is built.
 
 Beside the trunk buffer, the clock splits into the core tree's root buffer (``core_clk_root``,
 ``sg13g2_buf_16``) and one ``sg13g2_buf_8`` (``core_clk_test``) for each test clock mux. The muxes
@@ -588,8 +601,8 @@ The ``shift`` constraints define only ``core_clk``, at 40 ns, which reaches ever
 test muxes. They leave ``scan_en`` free and declare no clock groups, so capture paths between the
 three trees are timed for setup and hold as well. Every other input and output is timed against
 the ``core_clk`` pin with 10 ns on each side. ``rst_n`` reaches every flop past the bypassed
-synchronizers, and the tester changes it only while the clock is stopped, so it is bounded like a
-crossing and has no removal check.
+synchronizers and is a tester input like the others, so its recovery and removal are timed
+against ``core_clk`` with the same 0 to 10 ns at the pin.
 
 .. list-table:: Timing exceptions
    :header-rows: 1
@@ -607,11 +620,6 @@ crossing and has no removal check.
      - maximum delay of one period, ignoring clock latency, no hold check
      - The reset is asynchronous and the synchronizers retime its release. Recovery and removal
        from each synchronizer output stay timed.
-   * - from ``rst_n``
-     - shift
-     - maximum delay of one period, ignoring clock latency, no hold or removal check
-     - The synchronizers are bypassed in test mode, and the tester changes the reset only while
-       the clock is stopped.
    * - crossings between ``core_clk`` and ``adc_clk`` or ``link_clk``
      - func
      - maximum delay of one period, ignoring clock latency, no hold check
@@ -624,10 +632,9 @@ crossing and has no removal check.
 
 The constraints hold no full false path, which sign-off rejects. Inputs have a 1.0 ns transition and
 no driving cell, because a driving cell would add its own delay to the budgets, which are given at
-the pins. Outputs drive 5 pF of trace and receiver. That is more than the 2.1 pF limit in the
-Liberty of the uplink output pads, whose tables reach 15 pF. Every board trace exceeds that limit,
-so the sign-off configuration sets the 5 pF load on the uplink ports and exempts those pads' pins
-from the capacitance limit, with that reason.
+the pins. Outputs drive 2.0 pF of trace and receiver, the load that the output pad
+``sg13g2_IOPadOut16mA`` is specified for: its Liberty limits the pad pin to 2.1 pF at the slow
+corner. The board must keep each uplink line within that load, as the integration notes state.
 
 The flow reads the ``func`` constraints with two differences, which sign-off does not see. It
 leaves ``scan_en`` free as a 0 ns input on ``core_clk``, so that repair sees the shift paths too,
@@ -641,7 +648,11 @@ functional mode the same paths are adc-to-core crossings, bounded to one period 
 the 5 ns ADC input delay, which limits the delay that the repair can insert. Every chain starts
 on a core-clock flop in the current layout; a chain that started on a port-B flop would need the
 pairings of ``adc_clk`` with the port-B clocks bounded as well. Other hold checks of the shift
-mode are not repaired by the flow (see the run log).
+mode are repaired by a pass of their own: once the trees are built and the functional repair is
+done, a separate session reads the ``shift`` constraints and repairs hold at both corners on the
+tree stage's database. The paths it repairs are test paths (the scan inputs to the first flops,
+shifts between tree branches and capture paths between the domains); the global route's reports
+read the functional slack after it.
 
 Resets
 ------
@@ -697,7 +708,7 @@ is a tie-low cell in ``nerine_core`` (``g_scan_out[i].u_tie``, ``sg13g2_tielo``)
 The chains are stitched after global placement, ahead of legalization
 (``flow/scan_stitch.tcl``). Flops are grouped by the clock net that drives them, ordered in a
 serpentine within each group and the groups from west to east, and the order is cut into eight
-chains of equal length (7 of 871 flops and one of 870). A lockup latch (``sg13g2_dllrq_1``, its
+chains of equal length (two of 909 flops and six of 908 in the closing run). A lockup latch (``sg13g2_dllrq_1``, its
 reset tied high) is placed where a chain passes from one clock net to the next, beside the flop
 that it feeds, because its output has only half a cycle to reach that flop. The two enable
 flops of the port-B clock switch control a clock and stay out of the chains, with their scan
@@ -748,39 +759,33 @@ width and at least 1 um of filler on either side. The west edge holds 26 pads, s
 
 and the die is 2780 um high. The core box is inset 360 um on every side, the 320 um up to the inner
 edge of the pad cells and 40 um for the core ring. The ring takes 32 um of that (a 6 um offset and
-two 10 um lines 6 um apart). The core box is 2060 x 2060 um.
+two 10 um lines 6 um apart). The flow fills the core box with whole sites (0.48 um) and rows
+(3.78 um), so its far edges fall short of W - 360 and H - 360 by up to a site and a row.
 
 The analog team keeps the die's northeast quarter of the width and third of the height. Inside the
-core box that corner is W/4 - 360 by H/3 - 360 um, 335 x 567 um at this die, which is smaller than
-the block's 360 x 620 um. The block is placed in the northeast corner of the core box, and the
-keep-out is the corner together with the block and a 20 um halo on its west and south sides,
-380 x 644 um (0.245 mm2).
+core box that corner runs from x = W/4 x 3 and y = 2H/3, rounded up to the 5 nm grid, to the core
+box's far edges. The analog block's view is generated to exactly that corner
+(``scripts/analog_views.py``), is placed in it, and the corner is the keep-out. At W = 2816 um the
+corner is 343.68 x 565.865 um (0.194 mm2), with its lower left at (2112, 1853.335) um.
 
-Utilization is the area of placed standard cells, excluding fill and decap cells, divided by the
-free area. The free area is the core box less the SRAM macros, their halos and the analog
-keep-out. The SRAM pin channels carry logic and count as free. The width is chosen so that
-utilization is 52%::
+Utilization is the area of standard cells, excluding fill cells, divided by the free area. The
+free area is the core box less the SRAM macros, their halos and the analog corner. The SRAM pin
+channels carry logic and count as free. The width is chosen so that utilization is 52%::
 
-    F(W) = (W - 720)(H - 720) - A_sram - A_halo - A_analog = A_cells / 0.52
+    F(W) = (W - 720)(H - 720) - A_sram - A_halo - A_analog(W) = A_cells / 0.52
 
-A_sram is 2.214 mm2 (eight 2P and two 1P macros) and A_analog 0.245 mm2. A_halo is about
-0.156 mm2, because the halos of the blocks flush with the core edge fall outside the core box and
-the comb macros' south halo overlaps the southeast block's north halo. At H = 2.78 mm the equation
-is linear in W::
+A_sram is 2.214 mm2 (eight 2P and two 1P macros), A_halo about 0.156 mm2 and A_analog about
+(W/4 - 360)(H/3 - 360). At H = 2.78 mm the free area grows by about 1.92 mm2 per mm of width.
 
-    W = 0.72 mm + (A_cells / 0.52 + 2.615 mm2) / 2.06 mm
-
-The first placement has 0.848 mm2 of cells, for which the formula gives 2.78 mm, so the die is
-2780 x 2780 um. The floorplan check measured 1.620 mm2 of free area and 52.4% utilization on that
-placement, and 52.7% after the timing fixes that followed (run record "First placement of the full
-die"). It accepts 52% +- 3%. The north arm, from the west core edge to the analog keep-out, is
-1680 um wide and holds the northwest line-buffer block with its 60 um set-back and its east halo
-(1471 um).
-
-At RTL freeze, with the per-memory write registers, the release run placed 0.882 mm2 of cells,
-54.3% of the measured 1.625 mm2 of free area and inside the check's band. 52% would need 1.696 mm2
-of free area, 0.071 mm2 more, which a core 35 um wider gives at the full 2060 um core height: a
-die of 2815 x 2780 um (7.83 mm2). The die stays at 2780 x 2780 um.
+The outline goal of the sign-off limits, a die area of at most 7.83 mm2, was derived from the
+placed cell area at RTL freeze (0.882 mm2), which gives 2,815 x 2,780 um. The final layout holds
+about 8% more cell area than the placement, because the clock trees, the hold buffers of both
+modes and the repairs come after it: 0.955 mm2 at the global route of the closing run (commit
+``db6a291``). 52% of the free area at that area needs F = 1.84 mm2 and a die about 2,865 um wide
+(7.96 mm2), outside the goal. The die is therefore the widest that the goal allows, 2816 x 2780 um
+(7.83 mm2), with 1.749 mm2 of free area, and utilization on the final layout stands above the
+52% +- 1 band (see the README for the measured figure). Narrowing the gap needs less cell area
+after placement, not a wider die.
 
 A trial outline of 2.55 x 2.70 mm with a 280 um inset was used before the cell area was known. It
 left no room for the bond pads and the core ring and gave 48% at 0.8 mm2 of cells, and the outline
@@ -897,7 +902,8 @@ VDD and VSS pads feed. The cell rails join the TopMetal1 straps through via stac
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run north to south on Metal4, so the Metal5 straps cross
 each macro, join those pins and rise to the TopMetal1 straps. An obstruction keeps the core's
 TopMetal1 straps off the analog block, whose own TopMetal1 carries two supply bars per net. The
-TopMetal2 straps cross the block and join those bars, with 16 vias per net.
+TopMetal2 straps cross the block and join those bars: at the 2816 um die seven straps of each net
+cross it, with 14 arrays of 2 x 4 cuts per net.
 
 The TopMetal2 straps are 5 um wide, so the 5 um spacing that TopMetal2 lines wider than 5 um need
 over a parallel run of more than 50 um concerns only the 10 um ring lines, which are 6 um apart.
@@ -913,8 +919,11 @@ the DC limit in the technology LEF. Drop and current both scale linearly with po
 workload's own power the limits are 2% / 1.25 = 1.6% and 50% / 1.25 = 40%, and the analysis runs
 at that power. The derated EM limit follows from the 125 °C junction temperature over a 15-year
 life. The peak workload is every lane mixing full-scale noise on every element while a line fills
-and the previous one drains. On the release run's layout the static drop at the workload's power
-was 0.40% on VDD and 0.32% on VSS, fed at the six pads of each rail, and the worst grid wire
+and the previous one drains. The ring reaches the pad ring through TopMetal2 stubs on the west and
+east edges only, so the two south pairs feed the core through the pad ring's own rails and carry
+about a tenth of a west or east pad's current (power-integrity results); joining them to the ring
+is open. On the earlier release run's layout the static drop at the workload's power was 0.40% on
+VDD and 0.32% on VSS, and the worst grid wire
 carried 18.2% of its DC limit (a VSS Metal1 rail at 981.6 um, 362.9 um) and the worst via 3.6% (a
 VDD TopVia2 at the west pads), so the grid needs no widening at the pads or at the joint for these
 limits (run record "Release run"). The first routed layout read 0.40%, 0.37%, 32.2% and 3.4%.
@@ -942,3 +951,14 @@ setup repair on the legal placement the worst slack became -0.02 ns (run record 
 of the full die").
 Detailed routing starts only from a global route whose worst slack at both corners is no worse
 than -0.5 ns for setup and -0.1 ns for hold.
+
+Routing and extraction add what the global route's estimate misses, mostly long nets on small
+drivers, so a post-route ECO follows (``flow/route_eco.tcl``). Its setup session extracts the
+routed die with the kit's rules, as sign-off does, and repairs slew, capacitance and setup with the
+slow corner loaded, with 20% slew and capacitance margin and 0.3 ns of setup margin. A shift
+session then repairs the shift mode's hold with both corners loaded, and a hold session the
+functional hold with the fast corner loaded, each with 0.1 ns of margin. One corner a session,
+because with both loaded the forwarded ``ul_clk`` takes the slow corner's latency at the fast one.
+The die is then routed again on the repaired placement, with up to three antenna rounds. An
+incremental route of the changed nets alone stopped on untouched nets' wires at memory pins
+(``DRT-1010``), which is why the whole die is routed again and why the repair keeps its margins.

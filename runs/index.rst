@@ -135,3 +135,21 @@ judged. Area is standard-cell area.
      - 0
      - 0.946
      - Release run
+   * - ECO trial on the earlier release layout, incremental route
+     - ECO, stopped in detailed route (DRT-1010)
+     - -2.174 (extracted, before)
+     - -122.3
+     -
+     -
+     -
+     - 0.946
+     - Setup and electrical misses after routing
+   * - closure trial (commit ``db6a291``), 2816 um die
+     - ECO and second routing; final report stopped (PSM-0069)
+     - -2.159 (sign-off, func, slow)
+     - -44.6
+     - -0.0008 (sign-off, fast); shift -1.415 (slow)
+     - 0
+     - 0 (1 antenna net)
+     - 0.958
+     - Closure trial
