@@ -91,7 +91,7 @@ route: cts
 				RUN_LOG_NAME_STEM=5_4_eco_setup_$$round > /dev/null || exit 1; \
 			$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_eco.tcl ECO_KIND=hold ECO_ROUND=$$round CORNERS=fast \
 				RUN_LOG_NAME_STEM=5_4_eco_hold_$$round > /dev/null || exit 1; \
-			grep -q "^eco: hold round .* clean" $(LOGS)/5_4_eco_hold_$$round.log && break; \
+			if grep -q "^eco: hold round .* clean" $(LOGS)/5_4_eco_hold_$$round.log; then break; fi; \
 		done; fi
 	$(call keep_digest,route,$(ROUTE_INPUTS))
 	mkdir -p $(BUILD)/route
