@@ -52,3 +52,7 @@ The trial also showed one clock pin over its slew limit at the fast corner: ``A_
 ``u_comb_mem1`` (0.80 ns against the macro's 0.38 ns), on a leaf buffer that drives both comb
 memories' clock pins 784 um apart (468 fF). The tree builder clusters macros' clock pins apart
 from the registers; a cluster of one macro each would give each comb memory its own leaf.
+
+The shorter ADC tree also takes setup margin from the ADC bus at the pins: in the trial the worst
+was +0.14 ns at ``adc_data[7]`` (func, slow), against +1.48 ns in the earlier release run. It
+passes, with little to spare.
