@@ -60,8 +60,8 @@ Open, each with its figure in `signoff/pending`:
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
   TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
 
-`make ci` passed on a clean checkout of commit `e5670d9` (6 passed, 0 failed, 18 minutes); the
-commits after it change the flow after placement, the sign-off scripts and documents.
+`make ci` passed on clean checkouts of commits `e5670d9` and `de868ff` (6 passed, 0 failed, 17 to
+18 minutes); the commits after `de868ff` change only documents.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
