@@ -153,3 +153,12 @@ judged. Area is standard-cell area.
      - 0 (1 antenna net)
      - 0.958
      - Closure trial
+   * - release run of the closure (``make signoff`` at commit ``6979f2f``)
+     - sign-off run on the filled stream
+     - -3.138 (sign-off, func, slow)
+     - -232.5
+     - -0.046 (sign-off, fast)
+     - 0
+     - 0
+     - 0.96
+     - Release run of the closure

@@ -29,36 +29,41 @@ on the extracted wires, antenna repair, fill and the stream with seal ring and t
 corner's abstract. `make signoff` rebuilds it from a clean checkout and runs the sign-off command
 and the project's scripts; `make views` writes the hand-off views and reads each back.
 
-The newest complete layout is the closure trial (run record "Closure trial"): `make final` on a
-clean checkout of commit `07098fe` with the flow fixes up to commit `db6a291` taken in as it ran,
-then the sign-off command's slack, clock and electrical checks on its routed database. Its final
-report stopped on floating rail pieces between the comb memories, which commit `0449cbe` removes,
-so DRC, LVS, IR and the other layout checks were not run on it. The release run, `make signoff` on
-a clean checkout with the committed settings only, started from commit `09c6a7c`; its first try
-lost its routed database to a fault of the ECO loop in the Makefile (commit `6979f2f`) and was
-started again from the route stage (run record "Release run of the closure" once it ends).
+The release run (run record "Release run of the closure") is `make signoff` with the committed
+settings and nothing widened on the command line, in a clean checkout: `make final` from commit
+`0449cbe`, taking in the ECO and check commits up to `09c6a7c` before its stages reached them, and
+`make signoff` at commit `6979f2f`, which ran the route stage again after a fault of the ECO loop
+in the Makefile had failed the first try's recipe. It ended `SIGNOFF FAIL`. Passed among others:
+bench, coverage, mutants, gate-level simulation (18 of 18), equivalence, grid, placement,
+antennas, IR, power, constraints and exceptions.
 
-Closed against the release run of the earlier pass (commit `1078d9c`), on the trial's layout:
-output hold at the uplink (-0.18 ns to +0.57 ns at the fast corner, with the pad's specified 2 pF
-load), shift-mode recovery and setup from `rst_n` (-5.18 ns to +3.51 ns, now timed as a tester
-input), clock slew at the ADC input flops (192.8 ps to 120.9 ps at typical), the port-B address
-slew, and the board-load exemption of the output pads.
+Closed against the release run of the earlier pass (commit `1078d9c`): recovery in both modes
+(-2.09 ns and -5.18 ns before), output hold at the uplink with the pad's specified 2 pF load
+(-0.18 ns before), shift-mode hold at the slow and typical corners (-2.98 ns before), clock slew
+at the ADC input flops (192.8 ps before), the port-B address slew, and the board-load exemption
+of the output pads.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending`:
 
-- setup -2.16 ns (func, slow, 71 endpoints; -3.22 ns before) on the comb's staging select and the
-  port-B read of `u_line_mem4`, whose register outside the block is clocked 0.9 ns before its
-  memory; recovery -0.35 ns (-2.09 ns before); one hold miss of 0.8 ps at the fast corner;
-- shift hold -1.41 ns (slow; -2.98 ns before) from a scan input, which the ECO's shift session,
-  added after the trial, now repairs on the extracted wires;
-- 260 slew and 126 capacitance pins over at the slow corner (546 and 183 before), and one comb
+- setup -3.14 ns (func, slow, 200 endpoints; -3.22 ns before): the shift-mode hold buffers on the
+  scan inputs overrun the functional ADC-to-core bound at chain heads in the memory channels, and
+  the line writer's write enable to the northwest block misses by 2.85 ns; small hold misses
+  (-0.046 ns fast, -0.012 ns typical);
+- 173 slew and 72 capacitance pins over at the slow corner (546 and 183 before), and one comb
   memory clock pin over its slew limit at the fast corner;
-- port skew in shift mode 1.34 ns against 1.2 ns, from the ADC input flops' own clock buffers;
-- utilization 54.8% on the final layout against 52% +- 1: the die is the widest that the outline
-  goal allows (run record "Die outline and the analog corner");
+- port skew in shift mode 1.32 ns against 1.2 ns, from the ADC input flops' own clock buffers;
+- crossings: the ADC reset synchronizer's first stage feeds a scan lockup latch;
+- LVS: a supply short reported at a filler of the top core row and fill shapes counted as devices
+  on the east edge, both new with the 2816 um die;
+- utilization on the final layout above 52% +- 1: the die is the widest that the outline goal
+  allows (run record "Die outline and the analog corner");
 - the south core supply pads are not joined to the core ring (see the power-integrity results);
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
   TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
+
+The closure trial before it (run record "Closure trial") is the layout of the picture and of the
+integration notes' pad table; the power-integrity results and the hand-off views' read-back are
+from the earlier release layout (commit `1078d9c`) and name it.
 
 `make ci` passed on clean checkouts of commits `e5670d9` and `de868ff` (6 passed, 0 failed, 17 to
 18 minutes); the commits after `de868ff` change only documents.
@@ -69,29 +74,29 @@ writes (commit `114d94d`), the framer keeps one port-B read request per memory b
 uplink outputs leave through a fixed delay (commit `3192e78`). Bench 14 of 14, coverage 99.5% of
 lines and 99.4% of branches, and the mutant bars were met again after the last of them.
 
-Figures below come from the closure trial unless the row names another run.
+Figures below come from the release run unless the row names another run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | sign-off bench, RTL of commit `3192e78` |
-| bench runs, coverage, mutants | all pass; 90% lines and branches; mutant bars | 14 of 14; 99.5% / 99.4%; pass | `signoff run --only lock,design,bench,coverage,mutants`, commit `3192e78` |
+| line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | sign-off bench |
+| bench runs, coverage, mutants | all pass; 90% lines and branches; mutant bars | 14 of 14; pass; pass | sign-off run |
 | die outline | at most 7,830,000 um2 | 2816 x 2780 um, 7,828,480 um2 | `flow/config.mk` |
-| utilization of the free area, final layout | 52% +- 1 | 54.8% (0.958 mm2 of cells in 1.749 mm2) | floorplan check on the trial's final layout |
-| placed standard cells | corrected to the count | 55,904 at global route | stage report, global route |
-| setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | -0.451 / +0.024 ns | stage reports |
-| setup after routing, every mode and corner | no negative slack | -2.159 ns (func, slow, 71 endpoints) | sign-off slack |
-| hold, recovery, removal | no negative slack | recovery -0.352 ns (func, slow); hold -0.0008 ns (func, fast); shift hold -1.415 ns (slow); shift recovery +3.51 ns, removal +0.40 ns | sign-off slack |
-| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | setup +1.467 ns (slow), hold +0.567 ns (fast) | sign-off slack |
-| slew, capacitance | Liberty's limits | 260 / 126 pins over (slow), 1 clock pin over (fast) | sign-off electrical |
-| clock slew at typical | 150 ps | 120.9 ps | sign-off clocks |
-| port skew | func 0.5 ns, shift 1.2 ns | func 0.14 (adc) and 0.27 ns (link); shift 1.34 ns (slow) | sign-off clocks |
-| signal layers | Metal1 to Metal5 | none above Metal5 (release layout of `1078d9c`) | `scripts/check_signal_layers.tcl` |
-| memory BIST on the final netlist | passes; a fault is found | pass on every port; stuck bit in `u_line_mem5` port B found (release layout of `1078d9c`) | `scripts/bist_netlist.sh` |
-| hand-off views read back | every view read by a tool | all 11 read back (release layout of `1078d9c`) | `scripts/views.sh` |
-| static IR drop at the workload's power | 1.6% per rail | 0.40% (VDD), 0.32% (VSS), release run of `1078d9c` | sign-off IR |
-| supply EM at the workload's power | 40% of the DC limit | 18.2% worst wire, 3.6% worst via, release run of `1078d9c` | `scripts/em_check.py` |
-| power on the peak workload | reported | 74.21 mW (whole run, 5 pF outputs), release run of `1078d9c` | sign-off power |
-| DRC, LVS, antennas | clean | 0 markers, 26 of 26, 0 nets (release run of `1078d9c`); not run on the trial | sign-off |
+| utilization of the free area, final layout | 52% +- 1 | 54.8% (0.958 mm2 of cells in 1.749 mm2), closure trial | floorplan check |
+| setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | -0.297 / +0.020 ns, 55,732 cells | stage reports |
+| setup after routing, every mode and corner | no negative slack | -3.138 ns (func, slow, 200 endpoints), -0.233 ns (typical) | sign-off slack |
+| hold, recovery, removal | no negative slack | hold -0.046 ns (fast, 4 endpoints), -0.012 ns (typical); recovery and removal pass in both modes | sign-off slack |
+| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | pass at every corner | sign-off slack |
+| slew, capacitance | Liberty's limits | 173 / 72 pins over (slow), 1 clock pin over (fast) | sign-off electrical |
+| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | slew passes; shift port skew 1.32 ns | sign-off clocks |
+| crossings | every crossing synchronized as stated | 12 of 13: a reset synchronizer's first stage feeds a lockup latch | sign-off crossings |
+| antennas | none | pass | sign-off antenna |
+| LVS | clean | 24 of 26: one supply short at a filler, fill counted as devices on the east edge | sign-off LVS |
+| static IR drop at the workload's power | 1.6% per rail | pass | sign-off IR |
+| power on the peak workload (line window) | reported | see the run record | sign-off power |
+| signal layers | Metal1 to Metal5 | see the run record | `scripts/check_signal_layers.tcl` |
+| memory BIST on the final netlist | passes; a fault is found | see the run record | `scripts/bist_netlist.sh` |
+| supply EM at the workload's power | 40% of the DC limit | 18.2% worst wire, 3.6% worst via (release run of `1078d9c`) | `scripts/em_check.py` |
+| hand-off views read back | every view read by a tool | all 11 (release layout of `1078d9c`) | `scripts/views.sh` |
 
 ## Using it
 
