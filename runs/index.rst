@@ -159,6 +159,6 @@ judged. Area is standard-cell area.
      - -232.5
      - -0.046 (sign-off, fast)
      - 0
-     - 0
-     - 0.96
+     - pad rules at 24 east pads
+     - 0.960
      - Release run of the closure

@@ -56,6 +56,9 @@ Sign-off command
        2417.3 um), and 24 fill shapes counted as devices at x = 2744.8 um
    * - routing
      - open: the top-layer check counts the bond pads (``tool:`` row)
+   * - drc
+     - fail, 3 of 11: the pad rules Pad.fR_M1 to Pad.fR_TM2 and Pad.gR at all 24 east-edge pads
+       (x = 2745.9 to 2750.4 um); the other edges pass
 
 The worst setup path is a scan input into a chain head in the southeast channel, through the
 hold buffers that the shift-mode repairs added::
@@ -79,3 +82,22 @@ write registers (-2.85 ns), a fan-out like the port-B address before it.
 Exceptions by endpoint count are in the sign-off run's exceptions report; the shift mode now holds
 only the straps' bound and hold cut, the ``rst_n`` exception being gone.
 
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/em_check.py``
+     - pass: worst wire 22.1% of the DC limit (VDD Metal1 at 993.6, 366.7 um) at the workload's
+       power, 27.6% at 1.25 x against 50%
+   * - floorplan check on the final layout
+     - fail: utilization 54.9% (0.960 mm2 of cells in 1.749 mm2) against 52% +- 1; 12 of 17 ADC
+       input registers traced from their pads; chains, supplies, keep-outs and the rest pass
+   * - ``scripts/reset_xcheck.sh``
+     - pass: 800 samples over 400 link cycles
+   * - ``scripts/scan_flush.sh``
+     - pass

@@ -33,7 +33,7 @@ The release run (run record "Release run of the closure") is `make signoff` with
 settings and nothing widened on the command line, in a clean checkout: `make final` from commit
 `0449cbe`, taking in the ECO and check commits up to `09c6a7c` before its stages reached them, and
 `make signoff` at commit `6979f2f`, which ran the route stage again after a fault of the ECO loop
-in the Makefile had failed the first try's recipe. It ended `SIGNOFF FAIL`. Passed among others:
+in the Makefile had failed the first try's recipe. It ended `SIGNOFF FAIL` with 22 checks passed. Passed among others:
 bench, coverage, mutants, gate-level simulation (18 of 18), equivalence, grid, placement,
 antennas, IR, power, constraints and exceptions.
 
@@ -53,8 +53,9 @@ Open, each with its figure and cause in `signoff/pending`:
   memory clock pin over its slew limit at the fast corner;
 - port skew in shift mode 1.32 ns against 1.2 ns, from the ADC input flops' own clock buffers;
 - crossings: the ADC reset synchronizer's first stage feeds a scan lockup latch;
-- LVS: a supply short reported at a filler of the top core row and fill shapes counted as devices
-  on the east edge, both new with the 2816 um die;
+- DRC: the kit's pad rules fail at all 24 east-edge pads, and LVS reports a supply short at a
+  filler of the top core row and fill shapes counted as devices on the east edge, all new with the
+  2816 um die;
 - utilization on the final layout above 52% +- 1: the die is the widest that the outline goal
   allows (run record "Die outline and the analog corner");
 - the south core supply pads are not joined to the core ring (see the power-integrity results);
@@ -81,7 +82,7 @@ Figures below come from the release run unless the row names another run.
 | line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | sign-off bench |
 | bench runs, coverage, mutants | all pass; 90% lines and branches; mutant bars | 14 of 14; pass; pass | sign-off run |
 | die outline | at most 7,830,000 um2 | 2816 x 2780 um, 7,828,480 um2 | `flow/config.mk` |
-| utilization of the free area, final layout | 52% +- 1 | 54.8% (0.958 mm2 of cells in 1.749 mm2), closure trial | floorplan check |
+| utilization of the free area, final layout | 52% +- 1 | 54.9% (0.960 mm2 of cells in 1.749 mm2) | floorplan check |
 | setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | -0.297 / +0.020 ns, 55,732 cells | stage reports |
 | setup after routing, every mode and corner | no negative slack | -3.138 ns (func, slow, 200 endpoints), -0.233 ns (typical) | sign-off slack |
 | hold, recovery, removal | no negative slack | hold -0.046 ns (fast, 4 endpoints), -0.012 ns (typical); recovery and removal pass in both modes | sign-off slack |
@@ -91,11 +92,12 @@ Figures below come from the release run unless the row names another run.
 | crossings | every crossing synchronized as stated | 12 of 13: a reset synchronizer's first stage feeds a lockup latch | sign-off crossings |
 | antennas | none | pass | sign-off antenna |
 | LVS | clean | 24 of 26: one supply short at a filler, fill counted as devices on the east edge | sign-off LVS |
+| DRC with the main, extra and density rules | clean | 3 of 11: pad rules at the 24 east-edge pads | sign-off DRC |
 | static IR drop at the workload's power | 1.6% per rail | pass | sign-off IR |
 | power on the peak workload (line window) | reported | see the run record | sign-off power |
 | signal layers | Metal1 to Metal5 | see the run record | `scripts/check_signal_layers.tcl` |
 | memory BIST on the final netlist | passes; a fault is found | see the run record | `scripts/bist_netlist.sh` |
-| supply EM at the workload's power | 40% of the DC limit | 18.2% worst wire, 3.6% worst via (release run of `1078d9c`) | `scripts/em_check.py` |
+| supply EM at the workload's power | 40% of the DC limit | 22.1% worst wire (27.6% of the limit at 1.25 x) | `scripts/em_check.py` |
 | hand-off views read back | every view read by a tool | all 11 (release layout of `1078d9c`) | `scripts/views.sh` |
 
 ## Using it
