@@ -79,8 +79,10 @@ beside its scan-input pad would make both checks easy (the ADC tree is early in 
 is the next fix. The second family is the line writer's write enable to the northwest block's
 write registers (-2.85 ns), a fan-out like the port-B address before it.
 
-Exceptions by endpoint count are in the sign-off run's exceptions report; the shift mode now holds
-only the straps' bound and hold cut, the ``rst_n`` exception being gone.
+The constraints hold 14 exceptions, which except 3,132 of 53,871 timed endpoints (17,701 in the
+earlier release run); the shift mode now holds only the straps' bound and hold cut, the ``rst_n``
+exception being gone, and the sign-off run's exceptions report lists each with its endpoints. Power
+on the workload's line window is 74.09 mW, and ``runs/signoff.csv`` holds the run's figures.
 
 
 Project scripts

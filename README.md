@@ -94,7 +94,8 @@ Figures below come from the release run unless the row names another run.
 | LVS | clean | 24 of 26: one supply short at a filler, fill counted as devices on the east edge | sign-off LVS |
 | DRC with the main, extra and density rules | clean | 3 of 11: pad rules at the 24 east-edge pads | sign-off DRC |
 | static IR drop at the workload's power | 1.6% per rail | pass | sign-off IR |
-| power on the peak workload (line window) | reported | see the run record | sign-off power |
+| power on the peak workload (line window) | reported | 74.09 mW | sign-off power |
+| timing exceptions | each with a written reason | 14 exceptions, 3,132 of 53,871 endpoints excepted (17,701 before) | sign-off exceptions |
 | signal layers | Metal1 to Metal5 | see the run record | `scripts/check_signal_layers.tcl` |
 | memory BIST on the final netlist | passes; a fault is found | see the run record | `scripts/bist_netlist.sh` |
 | supply EM at the workload's power | 40% of the DC limit | 22.1% worst wire (27.6% of the limit at 1.25 x) | `scripts/em_check.py` |
