@@ -67,7 +67,7 @@ integration notes' pad table; the power-integrity results and the hand-off views
 from the earlier release layout (commit `1078d9c`) and name it.
 
 `make ci` passed on clean checkouts of commits `e5670d9` and `de868ff` (6 passed, 0 failed, 17 to
-18 minutes); the commits after `de868ff` change only documents.
+18 minutes); the commits after `de868ff` change only documents and the pending rows.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
