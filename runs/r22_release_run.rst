@@ -103,3 +103,15 @@ Project scripts
      - pass: 800 samples over 400 link cycles
    * - ``scripts/scan_flush.sh``
      - pass
+   * - ``scripts/bist_netlist.sh``
+     - pass: March C- passes on both ports of the eight line memories and on the two comb
+       memories; a stuck read bit in ``u_line_mem5`` port B gives fail map 020 alone
+   * - ``scripts/check_signal_layers.tcl``
+     - pass: no signal or clock wire above Metal5
+   * - ``scripts/check_clock_trunk.tcl``
+     - pass: 0.400 um on Metal5, twice the minimum width and spacing
+   * - ``scripts/check_tm2_spacing.py``
+     - pass
+
+``scripts/signoff.sh`` ended with 7 scripts passed and 2 failed (the sign-off run and the
+floorplan check).

@@ -96,8 +96,9 @@ Figures below come from the release run unless the row names another run.
 | static IR drop at the workload's power | 1.6% per rail | pass | sign-off IR |
 | power on the peak workload (line window) | reported | 74.09 mW | sign-off power |
 | timing exceptions | each with a written reason | 14 exceptions, 3,132 of 53,871 endpoints excepted (17,701 before) | sign-off exceptions |
-| signal layers | Metal1 to Metal5 | see the run record | `scripts/check_signal_layers.tcl` |
-| memory BIST on the final netlist | passes; a fault is found | see the run record | `scripts/bist_netlist.sh` |
+| signal layers | Metal1 to Metal5 | none above Metal5 | `scripts/check_signal_layers.tcl` |
+| memory BIST on the final netlist | passes; a fault is found | March C- passes on both ports of 8 line memories and on 2 comb memories; a stuck read bit in `u_line_mem5` port B is found | `scripts/bist_netlist.sh` |
+| scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass (trunk 0.40 um on Metal5) | project scripts |
 | supply EM at the workload's power | 40% of the DC limit | 22.1% worst wire (27.6% of the limit at 1.25 x) | `scripts/em_check.py` |
 | hand-off views read back | every view read by a tool | all 11 (release layout of `1078d9c`) | `scripts/views.sh` |
 
