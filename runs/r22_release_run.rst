@@ -115,3 +115,9 @@ Project scripts
 
 ``scripts/signoff.sh`` ended with 7 scripts passed and 2 failed (the sign-off run and the
 floorplan check).
+
+``make views`` in the same checkout wrote the views and failed its stream read-back: the stream's
+bounding box is 2816 x 2816 um while the die and the LEF are 2816 x 2780 um. The seal ring is made
+by the kit's generator with the die's width and height, and the earlier dies were square, so this
+is the first run to show it; it is the likely cause of the east-edge pad DRC and was not analysed
+further.
