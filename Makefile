@@ -150,13 +150,18 @@ bist-netlist: final
 views: final
 	FINAL=$(BUILD)/final VIEWS=$(BUILD)/views scripts/views.sh
 
-# seal ring round the whole die
-$(OBJECTS)/sealring.gds: $(ROOT)/flow/config.mk
+# Seal ring round the whole die. The kit's script hands its width to the cell's w, which is the
+# cell's Y axis, so the die's height goes in as width and its width as height. The box of the
+# result is checked against the die.
+$(OBJECTS)/sealring.gds: $(ROOT)/flow/config.mk $(ROOT)/scripts/check_gds_box.py
 	mkdir -p $(OBJECTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 		-r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-		-rd width=$$($(ORFS) -s print-DIE_WIDTH | cut -d' ' -f2) \
-		-rd height=$$($(ORFS) -s print-DIE_HEIGHT | cut -d' ' -f2) -rd output=$@
+		-rd width=$$($(ORFS) -s print-DIE_HEIGHT | cut -d' ' -f2) \
+		-rd height=$$($(ORFS) -s print-DIE_WIDTH | cut -d' ' -f2) -rd output=$@.new
+	$(PYTHON_EXE) $(ROOT)/scripts/check_gds_box.py $@.new \
+		$$($(ORFS) -s print-DIE_WIDTH | cut -d' ' -f2) $$($(ORFS) -s print-DIE_HEIGHT | cut -d' ' -f2)
+	mv $@.new $@
 
 # one stage at both corners: make stage-report STAGE=4_cts [MODE=shift]
 MODE ?= func
