@@ -12,7 +12,6 @@ module line_writer #(
   input  wire [7:0]  line_length,
   input  wire        arm_block,
   input  wire [11:0] drained_gray,
-  output reg         wr_men,
   output reg  [7:0]  wr_wen,
   output reg  [9:0]  wr_addr,
   output reg  [31:0] wr_data,
@@ -171,14 +170,14 @@ module line_writer #(
   end
 
   // port a write, registered once more in the memory wrapper
+  // Each memory takes its enable from its own one-hot bit, so that the bit can be placed at its
+  // block. A shared enable crossed the die to both blocks in one cycle.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_men <= 1'b0;
       wr_wen <= 8'd0;
       wr_addr <= 10'd0;
       wr_data <= 32'd0;
     end else begin
-      wr_men <= word_take;
       wr_wen <= word_take ? (8'd1 << comb_elem) : 8'd0;
       if (word_take) begin
         wr_addr <= {comb_lane, word_point};

@@ -82,7 +82,6 @@ module nerine_core #(
   wire [28:0]         status_bundle;
 
   // line buffer
-  wire         wr_men;
   wire [7:0]   wr_wen;
   wire [9:0]   wr_addr;
   wire [31:0]  wr_data;
@@ -409,7 +408,6 @@ module nerine_core #(
     .line_length      (line_length),
     .arm_block        (arm_block),
     .drained_gray     (drained_gray),
-    .wr_men           (wr_men),
     .wr_wen           (wr_wen),
     .wr_addr          (wr_addr),
     .wr_data          (wr_data),
@@ -426,7 +424,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem0 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[0]),
+    .a_men      (wr_wen[0]),
     .a_wen      (wr_wen[0]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
@@ -454,7 +452,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem1 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[1]),
+    .a_men      (wr_wen[1]),
     .a_wen      (wr_wen[1]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
@@ -482,7 +480,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem2 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[2]),
+    .a_men      (wr_wen[2]),
     .a_wen      (wr_wen[2]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
@@ -510,7 +508,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem3 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[3]),
+    .a_men      (wr_wen[3]),
     .a_wen      (wr_wen[3]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
@@ -538,7 +536,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem4 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[4]),
+    .a_men      (wr_wen[4]),
     .a_wen      (wr_wen[4]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
@@ -566,7 +564,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem5 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[5]),
+    .a_men      (wr_wen[5]),
     .a_wen      (wr_wen[5]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
@@ -594,7 +592,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem6 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[6]),
+    .a_men      (wr_wen[6]),
     .a_wen      (wr_wen[6]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
@@ -622,7 +620,7 @@ module nerine_core #(
   sram_2p1024x32 u_line_mem7 (
     .a_clk      (core_clk),
     .a_rst_n    (core_rst_n),
-    .a_men      (wr_men & wr_wen[7]),
+    .a_men      (wr_wen[7]),
     .a_wen      (wr_wen[7]),
     .a_addr     (wr_addr),
     .a_din      (wr_data),
