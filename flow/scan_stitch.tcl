@@ -19,9 +19,15 @@ proc is_scan_flop { inst } {
   return [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]
 }
 
+proc is_first_stage { inst } {
+  set name [$inst getName]
+  return [expr { [string match *sync_meta* $name] || [string match *rst_meta* $name] }]
+}
+
 # scan ports
 set scan_in {}
 set scan_out {}
+set chain_heads {}
 for { set i 0 } { $i < $chain_count } { incr i } {
   set pad_in [[[$block findBTerm "adc_data\[$i\]"] getNet] getITerms]
   foreach iterm $pad_in {
@@ -30,6 +36,20 @@ for { set i 0 } { $i < $chain_count } { incr i } {
       lappend scan_in [$core_pin getNet]
     }
   }
+
+  # Each chain starts at the input register of its own scan input pad. The pad's net then has
+  # one flop to reach in both modes, and the hold delay that shift mode needs there stays inside
+  # the functional input budget.
+  set head ""
+  foreach iterm [[lindex $scan_in end] getITerms] {
+    if { [[$iterm getMTerm] getName] == "D" && [is_scan_flop [$iterm getInst]] } {
+      set head [$iterm getInst]
+    }
+  }
+  if { $head == "" } {
+    utl::error FLW 76 "no input register on the scan input adc_data\[$i\]"
+  }
+  lappend chain_heads $head
   foreach iterm [[[$block findBTerm "ul_data\[$i\]"] getNet] getITerms] {
     if { [[$iterm getInst] findITerm c2p] != "NULL" } {
       set out_pad [$iterm getInst]
@@ -125,7 +145,7 @@ foreach flop [dict keys $control_flops] {
 # cycle and break the count of its chain.
 set branches {}
 foreach inst [$block getInsts] {
-  if { ![is_scan_flop $inst] || [dict exists $control_flops $inst] } {
+  if { ![is_scan_flop $inst] || [dict exists $control_flops $inst] || [lsearch -exact $chain_heads $inst] >= 0 } {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
@@ -183,21 +203,38 @@ set chains {}
 set start 0
 for { set i 0 } { $i < $chain_count } { incr i } {
   set length [expr { $base + ($i < $extra ? 1 : 0) }]
-  set chain [lrange $sequence $start [expr { $start + $length - 1 }]]
+  set head [lindex $chain_heads $i]
+  set chain [linsert [lrange $sequence $start [expr { $start + $length - 1 }]] 0 \
+    [list $head [[$head findITerm CLK] getNet]]]
   incr start $length
 
-  # a synchronizer's first stage must not drive the scan output
-  set last [expr { [llength $chain] - 1 }]
-  for { set k $last } { $k > 0 } { incr k -1 } {
-    set name [[lindex $chain $k 0] getName]
-    if { ![string match *sync_meta* $name] && ![string match *rst_meta* $name] } {
-      break
+  # A synchronizer's first stage may feed only a flop of its own clock branch, never the scan
+  # output or a lockup latch, so each one is moved ahead of a flop of its branch in the chain.
+  set k 1
+  while { $k < [llength $chain] } {
+    lassign [lindex $chain $k] flop clock
+    set next_clock [lindex $chain [expr { $k + 1 }] 1]
+    if { ![is_first_stage $flop] || $next_clock == $clock } {
+      incr k
+      continue
     }
-  }
-  if { $k != $last } {
-    set keep [lindex $chain $k]
-    set chain [lreplace $chain $k $k]
-    lappend chain $keep
+    set rest [lreplace $chain $k $k]
+    set target -1
+    for { set j 1 } { $j < [llength $rest] } { incr j } {
+      lassign [lindex $rest $j] other other_clock
+      if { $other_clock == $clock && ![is_first_stage $other] } {
+        set target $j
+        break
+      }
+    }
+    if { $target < 0 } {
+      utl::error FLW 77 "[$flop getName] has no flop of its clock branch to feed in chain $i"
+    }
+    set chain [linsert $rest $target [list $flop $clock]]
+    if { $target > $k } {
+      continue
+    }
+    incr k
   }
   lappend chains $chain
 }
