@@ -132,12 +132,54 @@ foreach block_box [line_block_boxes] {
     set mouth_x [expr { $bx0 - $mouth_gap }]
   }
 
-  # clock pins inside the block by net
-  set sinks [dict create]
+  # Read data registers join their memory's subtree wherever the legalizer left them. Those that
+  # landed beside the block on the core tree were clocked 0.9 ns ahead of their memory, out of
+  # an access time that leaves 1.9 ns.
+  set members [dict create]
   foreach inst [$block getInsts] {
-    if { ![inside_box $block_box {*}[$inst getLocation]] } {
+    if { [inside_box $block_box {*}[$inst getLocation]] } {
+      dict set members $inst 1
+    }
+    if { ![[$inst getMaster] isBlock] || ![inside_box $block_box {*}[$inst getLocation]] } {
       continue
     }
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend frontier [$iterm getNet]
+      }
+    }
+
+    # through at most three gates (a repair buffer and the enable mux)
+    for { set level 0 } { $level < 4 && [llength $frontier] > 0 } { incr level } {
+      set next {}
+      foreach net $frontier {
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          set master [$load_inst getMaster]
+          if { [$master isBlock] || [$master isPad] || ![$load isInputSignal] } {
+            continue
+          }
+          if { [$master isSequential] } {
+            if { [[$load getMTerm] getName] == "D" } {
+              dict set members $load_inst 1
+            }
+            continue
+          }
+          foreach output [$load_inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+
+  # clock pins of the block's members by net
+  set sinks [dict create]
+  foreach inst [dict keys $members] {
     foreach iterm [$inst getITerms] {
       if { [$iterm getNet] == "NULL" || [$iterm getIoType] != "INPUT" } {
         continue
@@ -213,6 +255,26 @@ foreach pin $test_pins {
     -buffer_name core_clk_test -net_name test_clock -location $trunk_location
 }
 utl::info FLW 44 "[llength $test_pins] test clock mux inputs fed beside the trunk buffer"
+
+# adc test clock delay
+# In shift mode every register is on a chain, so each must be clocked within 1.2 ns of the mean
+# (3% of the shift period). The adc tree is far shallower than the core tree (1.78 ns against a
+# mean of 3.10 ns at the slow corner), so its test clock passes two delay cells, about 1.2 ns
+# there, beside its mux. The functional clock does not pass them.
+foreach mux $clock_muxes {
+  if { ![string match *u_adc_clk_mux.u_mux [$mux getName]] } {
+    continue
+  }
+  set pin [get_pins [$mux getName]/A1]
+  set mux_location [list [expr { [lindex [$mux getLocation] 0] / double($dbu) }] \
+    [expr { [lindex [$mux getLocation] 1] / double($dbu) }]]
+  for { set stage 0 } { $stage < 2 } { incr stage } {
+    insert_buffer -net [[[$mux findITerm A1] getNet] getName] -load_pins [list $pin] \
+      -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name adc_test_delay -net_name adc_test_clock \
+      -location $mux_location
+  }
+  utl::info FLW 46 "adc test clock through two delay cells at [$mux getName]"
+}
 
 # legalize the switch gates and the trunk buffer; the buffer moves along the first row past the
 # line memory block that faces the pad
