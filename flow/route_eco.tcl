@@ -114,8 +114,11 @@ if { !$clean } {
   # The die is routed again after the repair, and its new wires differ from those repaired on (a
   # trial with small margins went from -2.72 ns and 284 slew and capacitance misses before the
   # repair to -2.16 ns and 386 after routing again), so the repair keeps wide margins.
-  if { $eco_kind != "setup" } {
+  if { $eco_kind == "hold" } {
     repair_with_reach repair_timing -hold -hold_margin 0.1 -verbose
+  } elseif { $eco_kind == "shift" } {
+    # the release run's second routing left shift hold at -0.046 ns after a 0.1 ns margin
+    repair_with_reach repair_timing -hold -hold_margin 0.2 -verbose
   } else {
     repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 \

@@ -341,7 +341,7 @@ foreach bterm [$block getBTerms] {
     # the register's D, behind the buffers and hold delay cells that repair added on a final layout
     set loads {}
     set frontier [list [$p2c getNet]]
-    for { set depth 0 } { $depth < 10 && [llength $frontier] > 0 } { incr depth } {
+    for { set depth 0 } { $depth < 40 && [llength $frontier] > 0 } { incr depth } {
       set next {}
       foreach net $frontier {
         foreach load [$net getITerms] {
