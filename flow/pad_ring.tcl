@@ -116,10 +116,12 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) [get_cells -filter "ref_name =~ sg13
 remove_io_rows
 
 # The uplink outputs' delay stages belong to the design and must outlast the removal of the
-# synthesis buffers that follows this script. They are the only delay cells at this point.
+# synthesis buffers that follows this script. They are found by name, since the technology
+# mapper also takes delay cells as buffers.
 set output_delays 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+  if { [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+       && [string match *.u_delay.u_stage* [$inst getName]] } {
     $inst setDoNotTouch 1
     incr output_delays
   }
