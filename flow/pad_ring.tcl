@@ -121,7 +121,7 @@ remove_io_rows
 set output_delays 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match sg13g2_dlygate* [[$inst getMaster] getName]]
-       && [string match *.u_delay.u_stage* [$inst getName]] } {
+       && [string match *delay.u_stage* [$inst getName]] } {
     $inst setDoNotTouch 1
     incr output_delays
   }
