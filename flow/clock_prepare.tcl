@@ -44,6 +44,29 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr { round($x) }] [expr { round($y) }]
 }
 
+# comb memory clocks
+# The two comb memories' clock pins stand 805 um apart, and on one leaf buffer the clock pin of
+# one saw 0.65 ns of slew at the fast corner against the macro's 0.38 ns. Each memory takes its
+# clock from a buffer beside its pins.
+set comb_entries 0
+foreach inst [$block getInsts] {
+  if { ![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  if { [[$inst findITerm A_BIST_CLK] getNet] != $clock_net } {
+    utl::error FLW 47 "[$inst getName] has its two clock pins on different nets"
+  }
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  incr comb_entries
+  insert_buffer -net [$clock_net getName] \
+    -load_pins [list [get_pins [$inst getName]/A_CLK] [get_pins [$inst getName]/A_BIST_CLK]] \
+    -buffer_cell sg13g2_buf_16 -buffer_name comb_clock_$comb_entries -net_name comb_clock_entry_$comb_entries \
+    -location [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }] \
+      [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]]
+}
+utl::info FLW 48 "$comb_entries comb memories clocked through a buffer each"
+
 # Buffers and nets added below take different names: the numbers that make repeated names unique
 # are counted apart for instances and nets, and a netlist with a net and a cell of one name cannot
 # be read back.
