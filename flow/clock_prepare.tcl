@@ -173,8 +173,8 @@ foreach block_box [line_block_boxes] {
       }
     }
 
-    # through at most three gates (a repair buffer and the enable mux)
-    for { set level 0 } { $level < 4 && [llength $frontier] > 0 } { incr level } {
+    # through at most five gates (repair buffers and the enable mux)
+    for { set level 0 } { $level < 6 && [llength $frontier] > 0 } { incr level } {
       set next {}
       foreach net $frontier {
         foreach load [$net getITerms] {
