@@ -29,14 +29,25 @@ proc repair_with_reach { args } {
     detailed_placement -max_displacement {3000 500}
   }
 }
-repair_with_reach repair_design -verbose
-repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 -verbose
-repair_with_reach repair_timing -hold -hold_margin 0.05 -verbose
 
-global_route -start_incremental
-detailed_placement -max_displacement {3000 500}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# Two rounds, each on the routes that the round before left. Legalization and the new routes of
+# the repaired nets moved other nets off the paths that the repair had seen: after one round the
+# release run read -1.78 ns on an NCO net of 0.35 pF that the repair had not flagged.
+foreach round {1 2} {
+  if { $round > 1 } {
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+  repair_with_reach repair_design -verbose
+  repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 -verbose
+  repair_with_reach repair_timing -hold -hold_margin 0.05 -verbose
+
+  global_route -start_incremental
+  detailed_placement -max_displacement {3000 500}
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
+}
 
 # Antennas come last: timing repair after them stops with EST-0104 (inconsistent parasitics
 # state). The margin leaves room for the detailed router's own wiring, since the filler cells
