@@ -10,7 +10,12 @@
 # their hold look worse, not better.
 # An incremental detailed route of the changed nets stopped on wires of untouched nets at memory
 # pins (DRT-1010, non-orthogonal wire) in the trial, so the hold session routes the whole die
-# again on the repaired placement, with the route stage's settings.
+# again on the repaired placement. A new global route of the whole die then took other paths round
+# the memory blocks, whose pin channels are reached only through their mouths and the gaps
+# between the memories, and left 173 slew misses on nets repaired for their old paths. Each
+# session therefore routes only its changed nets globally, incrementally, and the guides of every
+# other net stay as the route stage left them, so the detailed route follows the paths that the
+# repair saw.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
@@ -110,6 +115,9 @@ proc repair_with_reach { args } {
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 if { !$clean } {
   # The die is routed again after the repair, and its new wires differ from those repaired on (a
   # trial with small margins went from -2.72 ns and 284 slew and capacitance misses before the
@@ -127,6 +135,7 @@ if { !$clean } {
   detailed_placement -max_displacement {3000 500}
   check_placement -verbose
 }
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${eco_kind}_$eco_round.rpt
 set changed 0
 dict for {name state} [cell_states $block] {
   if { ![dict exists $was $name] || [dict get $was $name] != $state } {
@@ -171,18 +180,13 @@ if { $changed == 0 } {
   exit
 }
 
-# the whole die routed again, as the route stage does
+# The whole die is routed again in detail along the guides. Antennas are repaired on the guides,
+# so the old wires go first.
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$eco_round.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-source $::env(FLOW_SCRIPTS)/trunk_guides.tcl
 repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/route_fill.tcl
