@@ -275,8 +275,10 @@ Line buffer and writer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``line_writer`` writes comb outputs into the line memories through port A on ``core_clk`` and
-enables port A only on the memory of the word's element. Each wrapper registers the write once
-beside the macro.
+enables port A only on the memory of the word's element. Each memory's enable is its own bit of a
+one-hot register (``wr_wen``), so that each bit can be placed at its block, and each wrapper
+registers the write once beside the macro. A single enable shared by the eight memories crossed
+the die to both blocks in one cycle and missed setup by 2.85 ns after routing.
 
 .. list-table:: Line-buffer map
    :header-rows: 1
@@ -542,14 +544,23 @@ therefore take the core clock ahead of the core tree, and in test mode the adc a
 port B start at about the core tree's root rather than at one of its leaves. Each mux drives its
 tree through an ``sg13g2_buf_16`` beside it.
 
+In shift mode every flop is on a chain, so every flop must be clocked within 1.2 ns of the mean
+arrival (3% of the 40 ns period). The adc tree is much shallower than the core tree (1.78 ns
+against a mean of 3.10 ns at the slow corner with the input flops' own buffers), so the adc mux's
+test input passes two ``sg13g2_dlygate4sd3_1`` beside the mux (``adc_test_delay``), about 1.2 ns
+at the slow corner and 0.55 ns at the fast one. The functional ``adc_clk`` does not pass them.
+
 No routing layer crosses a line-memory block from north to south, because the macros block
 Metal4 and Metal5 runs east to west, and the southeast block's channel is closed at the core edge.
 The clock pins inside a block (the memories' and those of the registers in its channel) therefore
 take their clock from a buffer of their own at the channel's mouth (``channel_clock``, one for each
-clock net and block), the east mouth for the northwest block and the west mouth for the southeast
-block, and the tree builder gives each a subtree inside the channel. Once the trees are built, a
-clock buffer that the legalizer put inside a block although it serves no pin there is moved out
-to the point between its driver and loads, or to the nearest spot outside the block.
+clock net and block). The read data registers of the block's memories join them wherever the
+legalizer left them, since a read register beside the block on the core tree was clocked 0.9 ns
+ahead of its memory. The buffers stand at the east mouth for the northwest block and the west
+mouth for the southeast block, and the tree builder gives each a subtree inside the channel. Once
+the trees are built, a clock buffer that the legalizer put inside a block although it serves no
+pin there is moved out to the point between its driver and loads, or to the nearest spot outside
+the block.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -645,9 +656,10 @@ latency then mixes them. Sign-off times the uplink one corner at a time.
 The flow also gives the paths from ``adc_data[7:0]`` to the SCD pins the hold check of the shift
 mode, which it does not load, against the core clock's latency at each chain's first flop. In the
 functional mode the same paths are adc-to-core crossings, bounded to one period from the pin after
-the 5 ns ADC input delay, which limits the delay that the repair can insert. Every chain starts
-on a core-clock flop in the current layout; a chain that started on a port-B flop would need the
-pairings of ``adc_clk`` with the port-B clocks bounded as well. Other hold checks of the shift
+the 5 ns ADC input delay, which limits the delay that the repair can insert. Each chain therefore
+starts at the ADC input flop of its own scan input pad, whose functional input path is the same
+pad net, so the hold delay that shift mode needs there also counts against the functional input
+budget of that flop alone. Other hold checks of the shift
 mode are repaired by a pass of their own: once the trees are built and the functional repair is
 done, a separate session reads the ``shift`` constraints and repairs hold at both corners on the
 tree stage's database. The paths it repairs are test paths (the scan inputs to the first flops,
@@ -706,9 +718,12 @@ to a cell whose scan twin has the same pins, so ``sg13g2_dfrbp_1`` is not used. 
 is a tie-low cell in ``nerine_core`` (``g_scan_out[i].u_tie``, ``sg13g2_tielo``) in the RTL.
 
 The chains are stitched after global placement, ahead of legalization
-(``flow/scan_stitch.tcl``). Flops are grouped by the clock net that drives them, ordered in a
-serpentine within each group and the groups from west to east, and the order is cut into eight
-chains of equal length (two of 909 flops and six of 908 in the closing run). A lockup latch (``sg13g2_dllrq_1``, its
+(``flow/scan_stitch.tcl``). Chain i starts at the input flop of ``adc_data[i]``, beside its pad.
+The other flops are grouped by the clock net that drives them, ordered in a serpentine within each
+group and the groups from west to east, and the order is cut into eight chains of equal length
+after the first flops. The first stage of a synchronizer feeds only a flop of its own clock net,
+never a lockup latch or a scan output, so the stitcher moves each first stage ahead of such a flop
+in its chain. A lockup latch (``sg13g2_dllrq_1``, its
 reset tied high) is placed where a chain passes from one clock net to the next, beside the flop
 that it feeds, because its output has only half a cycle to reach that flop. The two enable
 flops of the port-B clock switch control a clock and stay out of the chains, with their scan
