@@ -166,37 +166,39 @@ foreach block_box [line_block_boxes] {
     if { ![[$inst getMaster] isBlock] || ![inside_box $block_box {*}[$inst getLocation]] } {
       continue
     }
-    set frontier {}
+    set pending {}
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-        lappend frontier [$iterm getNet]
+        lappend pending [list [$iterm getNet] 0]
       }
     }
 
-    # through at most five gates (repair buffers and the enable mux)
-    for { set level 0 } { $level < 6 && [llength $frontier] > 0 } { incr level } {
-      set next {}
-      foreach net $frontier {
-        foreach load [$net getITerms] {
-          set load_inst [$load getInst]
-          set master [$load_inst getMaster]
-          if { [$master isBlock] || [$master isPad] || ![$load isInputSignal] } {
-            continue
+    # through repair buffers and at most three gates (the enable mux)
+    while { [llength $pending] > 0 } {
+      lassign [lindex $pending 0] net gates
+      set pending [lrange $pending 1 end]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        set master [$load_inst getMaster]
+        if { [$master isBlock] || [$master isPad] || ![$load isInputSignal] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          if { [[$load getMTerm] getName] == "D" } {
+            dict set members $load_inst 1
           }
-          if { [$master isSequential] } {
-            if { [[$load getMTerm] getName] == "D" } {
-              dict set members $load_inst 1
-            }
-            continue
-          }
-          foreach output [$load_inst getITerms] {
-            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-              lappend next [$output getNet]
-            }
+          continue
+        }
+        set next_gates [expr { [string match sg13g2_buf_* [$master getName]] ? $gates : $gates + 1 }]
+        if { $next_gates > 3 } {
+          continue
+        }
+        foreach output [$load_inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [list [$output getNet] $next_gates]
           }
         }
       }
-      set frontier $next
     }
   }
 
