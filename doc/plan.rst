@@ -965,15 +965,23 @@ recovery at the end of the shared reset tree. Each path was shortened as describ
 setup repair on the legal placement the worst slack became -0.02 ns (run record "First placement
 of the full die").
 Detailed routing starts only from a global route whose worst slack at both corners is no worse
-than -0.5 ns for setup and -0.1 ns for hold.
+than -0.5 ns for setup and -0.1 ns for hold. The repair on the global route's parasitics runs in
+two rounds, each followed by legalization and an incremental global route, because the new routes
+of the first round's changes move other nets off the paths that it saw.
 
 Routing and extraction add what the global route's estimate misses, mostly long nets on small
 drivers, so a post-route ECO follows (``flow/route_eco.tcl``). Its setup session extracts the
 routed die with the kit's rules, as sign-off does, and repairs slew, capacitance and setup with the
 slow corner loaded, with 20% slew and capacitance margin and 0.3 ns of setup margin. A shift
 session then repairs the shift mode's hold with both corners loaded, and a hold session the
-functional hold with the fast corner loaded, each with 0.1 ns of margin. One corner a session,
+functional hold with the fast corner loaded, with 0.1 ns of margin. One corner a session,
 because with both loaded the forwarded ``ul_clk`` takes the slow corner's latency at the fast one.
-The die is then routed again on the repaired placement, with up to three antenna rounds. An
-incremental route of the changed nets alone stopped on untouched nets' wires at memory pins
-(``DRT-1010``), which is why the whole die is routed again and why the repair keeps its margins.
+Each session routes its changed nets globally in increments, and every other net keeps the guides
+of the route stage. The die is then routed again in detail along those guides, with up to three
+antenna rounds. An incremental detailed route of the changed nets alone stopped on untouched
+nets' wires at memory pins (``DRT-1010``), which is why every wire is routed again. A new global
+route of the whole die, as the ECO first did, took other paths round the memory blocks, whose pin
+channels are reached only through their mouths and the gaps between the memories, and undid
+part of the repair (173 slew misses after it in the release run of the closure). The shift
+session keeps 0.2 ns of hold margin, since the second routing left shift hold at -0.046 ns after
+0.1 ns.
