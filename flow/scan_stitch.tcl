@@ -263,15 +263,17 @@ for { set i 0 } { $i < $chain_count } { incr i } {
       [$latch findITerm GATE_N] connect $previous_clock
       [$latch findITerm Q] connect $latch_net
 
-      # Placed beside the receiving flop and legalized below. The latch opens half a cycle after
-      # the launch, and its output then has only the other half to reach the next flop's SCD,
-      # which is timed at the functional period.
-      lassign [$flop getLocation] x y
-      set width [[$flop getMaster] getWidth]
-      $latch setOrient [$flop getOrient]
+      # Placed beside the launching flop, on whose clock branch it is, and legalized below.
+      # Beside the receiving flop, the latches after the chain heads took the adc tree across the
+      # die (1.5 ns of skew in it and 840 hold buffers). The latch opens half a cycle after the
+      # launch, so its output has the other half to reach the next flop's SCD.
+      set launch $previous_flop
+      lassign [$launch getLocation] x y
+      set width [[$launch getMaster] getWidth]
+      $latch setOrient [$launch getOrient]
       $latch setLocation [expr { $x + $width }] $y
       $latch setPlacementStatus PLACED
-      $tie setOrient [$flop getOrient]
+      $tie setOrient [$launch getOrient]
       $tie setLocation [expr { $x + $width + [$latch_master getWidth] }] $y
       $tie setPlacementStatus PLACED
       lappend latches $latch $tie
@@ -288,6 +290,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     incr position
     set previous [[$flop findITerm Q] getNet]
     set previous_clock $clock
+    set previous_flop $flop
   }
 
   # the chain end takes over the loads of the tie cell
