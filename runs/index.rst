@@ -162,3 +162,48 @@ judged. Area is standard-cell area.
      - pad rules at 24 east pads
      - 0.960
      - Release run of the closure
+   * - seal ring at the die's outline, release layout of ``6979f2f`` restreamed
+     - ``signoff run --only drc,lvs``
+     -
+     -
+     -
+     -
+     - 0 (DRC and LVS pass)
+     - 0.960
+     - Seal ring at the die's outline
+   * - release run at commit ``ee5589a``
+     - global route, stopped at the gate
+     - -1.78 (gate, slow)
+     -
+     - +0.04
+     - 0
+     -
+     -
+     - Closure round two: trials
+   * - trial: channel density in global placement
+     - global route, congestion (GRT-0116)
+     -
+     -
+     -
+     - 3,818
+     -
+     -
+     - Closure round two: trials
+   * - trial: two repair rounds at global route
+     - global route
+     - -0.60 (gate, slow)
+     - -1.46
+     - +0.05
+     - 0
+     -
+     -
+     - Closure round two: trials
+   * - trial: ECO along the guides, release layout of ``6979f2f``
+     - ECO and detailed route
+     - -3.80 (extracted, slow)
+     - -261.4
+     -
+     - 0
+     - 0
+     -
+     - Closure round two: trials
