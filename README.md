@@ -29,51 +29,57 @@ on the extracted wires, antenna repair, fill and the stream with seal ring and t
 corner's abstract. `make signoff` rebuilds it from a clean checkout and runs the sign-off command
 and the project's scripts; `make views` writes the hand-off views and reads each back.
 
-The release run (run record "Release run of the closure") is `make signoff` with the committed
-settings and nothing widened on the command line, in a clean checkout: `make final` from commit
-`0449cbe`, taking in the ECO and check commits up to `09c6a7c` before its stages reached them, and
-`make signoff` at commit `6979f2f`, which ran the route stage again after a fault of the ECO loop
-in the Makefile had failed the first try's recipe. It ended `SIGNOFF FAIL` with 22 checks passed. Passed among others:
-bench, coverage, mutants, gate-level simulation (18 of 18), equivalence, grid, placement,
-antennas, IR, power, constraints and exceptions.
+The last completed release run (run record "Release run of the closure") is `make signoff` with
+the committed settings and nothing widened on the command line, in a clean checkout: `make final`
+from commit `0449cbe`, taking in the ECO and check commits up to `09c6a7c` before its stages
+reached them, and `make signoff` at commit `6979f2f`. It ended `SIGNOFF FAIL` with 22 checks
+passed, among them bench, coverage, mutants, gate-level simulation (18 of 18), equivalence, grid,
+placement, antennas, IR, power, constraints and exceptions. The figures below come from it unless
+a row names another run.
 
-Closed against the release run of the earlier pass (commit `1078d9c`): recovery in both modes
-(-2.09 ns and -5.18 ns before), output hold at the uplink with the pad's specified 2 pF load
-(-0.18 ns before), shift-mode hold at the slow and typical corners (-2.98 ns before), clock slew
-at the ADC input flops (192.8 ps before), the port-B address slew, and the board-load exemption
-of the output pads.
+Closed since, each at the cause that the release run's reports show (run records "Seal ring at
+the die's outline" and "Closure round two: trials"):
 
-Open, each with its figure and cause in `signoff/pending`:
+- DRC and LVS: the kit's seal-ring script draws the ring with its axes swapped on a die that is
+  not square. With the ring at the die's outline, the release layout passes the sign-off
+  command's DRC and LVS (`signoff run --only drc,lvs` on the restreamed layout).
+- The causes of the setup, electrical, clock and crossing misses were changed in the design and
+  flow: chains start at their scan input pad's input flop, each line memory takes its write enable
+  from its own one-hot bit, the memories' read registers join their channel subtrees, the ADC
+  test clock passes two delay cells, each comb memory has its own clock buffer, synchronizer first
+  stages feed only flops of their own branch, the repair at global route runs in two rounds and
+  the ECO keeps the guides of the nets that it does not change. A release run of these changes
+  (`make signoff` on a clean checkout of commit `b987142`) passed the route gate at -0.06 ns and
+  +0.05 ns hold; its sign-off results are not in this commit.
 
-- setup -3.14 ns (func, slow, 200 endpoints; -3.22 ns before): the shift-mode hold buffers on the
-  scan inputs overrun the functional ADC-to-core bound at chain heads in the memory channels, and
-  the line writer's write enable to the northwest block misses by 2.85 ns; small hold misses
-  (-0.046 ns fast, -0.012 ns typical);
-- 173 slew and 72 capacitance pins over at the slow corner (546 and 183 before), and one comb
-  memory clock pin over its slew limit at the fast corner;
-- port skew in shift mode 1.32 ns against 1.2 ns, from the ADC input flops' own clock buffers;
+Open, each with its figure and cause in `signoff/pending` (figures of the release run of the
+closure until the next release run replaces them):
+
+- setup -3.14 ns (func, slow, 200 endpoints) and small hold misses (-0.046 ns fast, -0.012 ns
+  typical);
+- 173 slew and 72 capacitance pins over at the slow corner, and one comb memory clock pin over its
+  slew limit at the fast corner;
+- port skew in shift mode 1.32 ns against 1.2 ns;
 - crossings: the ADC reset synchronizer's first stage feeds a scan lockup latch;
-- DRC: the kit's pad rules fail at all 24 east-edge pads, and LVS reports a supply short at a
-  filler of the top core row and fill shapes counted as devices on the east edge, all new with the
-  2816 um die;
 - utilization on the final layout above 52% +- 1: the die is the widest that the outline goal
   allows (run record "Die outline and the analog corner");
 - the south core supply pads are not joined to the core ring (see the power-integrity results);
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
   TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
 
-The closure trial before it (run record "Closure trial") is the layout of the picture and of the
-integration notes' pad table; the power-integrity results and the hand-off views' read-back are
-from the earlier release layout (commit `1078d9c`) and name it.
+The closure trial (run record "Closure trial") is the layout of the picture and of the integration
+notes' pad table; the power-integrity results and the hand-off views' read-back are from the
+earlier release layout (commit `1078d9c`) and name it.
 
-`make ci` passed on clean checkouts of commits `e5670d9` and `de868ff` (6 passed, 0 failed, 17 to
-18 minutes); the commits after `de868ff` change only documents and the pending rows.
+`make ci` passed on a clean checkout of commit `b987142` (6 passed, 0 failed, 17 minutes); the
+commits after it change only documents and the pending rows.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
-writes (commit `114d94d`), the framer keeps one port-B read request per memory block, and the
-uplink outputs leave through a fixed delay (commit `3192e78`). Bench 14 of 14, coverage 99.5% of
-lines and 99.4% of branches, and the mutant bars were met again after the last of them.
+writes (commit `114d94d`), the framer keeps one port-B read request per memory block, the uplink
+outputs leave through a fixed delay (commit `3192e78`), and each line memory takes its write
+enable from its own one-hot bit (commit `74a6fe3`). Bench 14 of 14, coverage and the mutant bars
+were met again after the last of them.
 
 Figures below come from the release run unless the row names another run.
 
@@ -91,8 +97,8 @@ Figures below come from the release run unless the row names another run.
 | clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | slew passes; shift port skew 1.32 ns | sign-off clocks |
 | crossings | every crossing synchronized as stated | 12 of 13: a reset synchronizer's first stage feeds a lockup latch | sign-off crossings |
 | antennas | none | pass | sign-off antenna |
-| LVS | clean | 24 of 26: one supply short at a filler, fill counted as devices on the east edge | sign-off LVS |
-| DRC with the main, extra and density rules | clean | 3 of 11: pad rules at the 24 east-edge pads | sign-off DRC |
+| LVS | clean | pass on the release layout restreamed with the seal ring at the die's outline | sign-off LVS (run record "Seal ring at the die's outline") |
+| DRC with the main, extra and density rules | clean | pass on the same restreamed layout | sign-off DRC (same record) |
 | static IR drop at the workload's power | 1.6% per rail | pass | sign-off IR |
 | power on the peak workload (line window) | reported | 74.09 mW | sign-off power |
 | timing exceptions | each with a written reason | 14 exceptions, 3,132 of 53,871 endpoints excepted (17,701 before) | sign-off exceptions |
