@@ -49,8 +49,8 @@ the die's outline" and "Closure round two: trials"):
   test clock passes two delay cells, each comb memory has its own clock buffer, synchronizer first
   stages feed only flops of their own branch, the repair at global route runs in two rounds and
   the ECO keeps the guides of the nets that it does not change. A release run of these changes
-  (`make signoff` on a clean checkout of commit `b987142`) passed the route gate at -0.06 ns and
-  +0.05 ns hold; its sign-off results are not in this commit.
+  (`make signoff` on a clean checkout of commit `b987142`) passed the route gate with +0.21 ns of
+  setup (slow) and +0.05 ns of hold (fast); its sign-off results are not in this commit.
 
 Open, each with its figure and cause in `signoff/pending` (figures of the release run of the
 closure until the next release run replaces them):
