@@ -207,3 +207,12 @@ judged. Area is standard-cell area.
      - 0
      -
      - Closure round two: trials
+   * - release run of closure round two (``make signoff`` at commit ``b987142``)
+     - sign-off run on the filled stream
+     - -1.861 (sign-off, func, slow)
+     - -83.65
+     - pass (sign-off, every corner)
+     - 0
+     - 0 (detailed route)
+     - 0.958 (global route)
+     - Release run of closure round two

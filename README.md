@@ -29,43 +29,45 @@ on the extracted wires, antenna repair, fill and the stream with seal ring and t
 corner's abstract. `make signoff` rebuilds it from a clean checkout and runs the sign-off command
 and the project's scripts; `make views` writes the hand-off views and reads each back.
 
-The last completed release run (run record "Release run of the closure") is `make signoff` with
-the committed settings and nothing widened on the command line, in a clean checkout: `make final`
-from commit `0449cbe`, taking in the ECO and check commits up to `09c6a7c` before its stages
-reached them, and `make signoff` at commit `6979f2f`. It ended `SIGNOFF FAIL` with 22 checks
-passed, among them bench, coverage, mutants, gate-level simulation (18 of 18), equivalence, grid,
-placement, antennas, IR, power, constraints and exceptions. The figures below come from it unless
-a row names another run.
+The latest release run (run record "Release run of closure round two") is `make signoff` with
+the committed settings and nothing widened on the command line, on a clean checkout of commit
+`b987142`. Its figures are in the table below; the earlier release run (run record "Release run
+of the closure", commit `6979f2f`) is named where a figure still comes from it. Passed among
+others: bench, coverage, mutants, gate-level simulation (18 of 18), equivalence, crossings,
+grid, placement, antennas, IR, power, constraints and exceptions, and hold at every corner and
+in both modes.
 
-Closed since, each at the cause that the release run's reports show (run records "Seal ring at
-the die's outline" and "Closure round two: trials"):
+Closed in this round, each at the cause that the earlier release run's reports show (run records
+"Seal ring at the die's outline", "Closure round two: trials" and the release run's):
 
 - DRC and LVS: the kit's seal-ring script draws the ring with its axes swapped on a die that is
-  not square. With the ring at the die's outline, the release layout passes the sign-off
+  not square. With the ring at the die's outline, the earlier release layout passes the sign-off
   command's DRC and LVS (`signoff run --only drc,lvs` on the restreamed layout).
-- The causes of the setup, electrical, clock and crossing misses were changed in the design and
-  flow: chains start at their scan input pad's input flop, each line memory takes its write enable
-  from its own one-hot bit, the memories' read registers join their channel subtrees, the ADC
-  test clock passes two delay cells, each comb memory has its own clock buffer, synchronizer first
-  stages feed only flops of their own branch, the repair at global route runs in two rounds and
-  the ECO keeps the guides of the nets that it does not change. A release run of these changes
-  (`make signoff` on a clean checkout of commit `b987142`) passed the route gate with +0.21 ns of
-  setup (slow) and +0.05 ns of hold (fast); its sign-off results are not in this commit.
+- crossings: synchronizer first stages feed only flops of their own branch;
+- hold at every corner and mode (-0.046 ns fast and -0.012 ns typical before);
+- the comb memories' clock slew at the fast corner, each with its own clock buffer;
+- setup from -3.14 ns (200 endpoints) to -1.86 ns (132): the chains start at their scan input
+  pad's input flop, each line memory takes its write enable from its own one-hot bit, the
+  memories' read registers join their channel subtrees, the repair at global route runs in two
+  rounds and the ECO keeps the guides of the nets that it does not change; the route gate read
+  +0.21 ns.
 
-Open, each with its figure and cause in `signoff/pending` (figures of the release run of the
-closure until the next release run replaces them):
+Open, each with its figure and cause in `signoff/pending`:
 
-- setup -3.14 ns (func, slow, 200 endpoints) and small hold misses (-0.046 ns fast, -0.012 ns
-  typical);
-- 173 slew and 72 capacitance pins over at the slow corner, and one comb memory clock pin over its
-  slew limit at the fast corner;
-- port skew in shift mode 1.32 ns against 1.2 ns;
-- crossings: the ADC reset synchronizer's first stage feeds a scan lockup latch;
+- setup -1.86 ns (func, slow, 132 endpoints): long nets on small drivers after routing, and a
+  hold delay cell from the ECO's fast-corner session on a path short of setup at the slow corner;
+- 156 slew and 73 capacitance pins over at the slow corner (173 and 72 before), and `B_BIST_EN`
+  of two northwest memories over the macros' slew limit;
+- shift-mode port skew 1.41 ns at one register (`u_line_mem4.b_read_done`; 1.32 ns at 192
+  registers before, all ADC flops, now within the limit);
 - utilization on the final layout above 52% +- 1: the die is the widest that the outline goal
   allows (run record "Die outline and the analog corner");
 - the south core supply pads are not joined to the core ring (see the power-integrity results);
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
   TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
+
+DRC, LVS and the project's scripts of the latest release run were still running when this
+commit was made; their rows below name the run that they come from.
 
 The closure trial (run record "Closure trial") is the layout of the picture and of the integration
 notes' pad table; the power-integrity results and the hand-off views' read-back are from the
@@ -81,31 +83,31 @@ outputs leave through a fixed delay (commit `3192e78`), and each line memory tak
 enable from its own one-hot bit (commit `74a6fe3`). Bench 14 of 14, coverage and the mutant bars
 were met again after the last of them.
 
-Figures below come from the release run unless the row names another run.
+Figures below come from the latest release run (commit `b987142`) unless the row names another run.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | sign-off bench |
 | bench runs, coverage, mutants | all pass; 90% lines and branches; mutant bars | 14 of 14; pass; pass | sign-off run |
 | die outline | at most 7,830,000 um2 | 2816 x 2780 um, 7,828,480 um2 | `flow/config.mk` |
-| utilization of the free area, final layout | 52% +- 1 | 54.9% (0.960 mm2 of cells in 1.749 mm2) | floorplan check |
-| setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | -0.297 / +0.020 ns, 55,732 cells | stage reports |
-| setup after routing, every mode and corner | no negative slack | -3.138 ns (func, slow, 200 endpoints), -0.233 ns (typical) | sign-off slack |
-| hold, recovery, removal | no negative slack | hold -0.046 ns (fast, 4 endpoints), -0.012 ns (typical); recovery and removal pass in both modes | sign-off slack |
+| utilization of the free area, final layout | 52% +- 1 | 54.9% (0.960 mm2 of cells in 1.749 mm2) | floorplan check (release run of the closure, `6979f2f`) |
+| setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | +0.212 / +0.049 ns, 55,487 cells | stage reports |
+| setup after routing, every mode and corner | no negative slack | -1.861 ns (func, slow, 132 endpoints); typical, fast and shift pass | sign-off slack |
+| hold, recovery, removal | no negative slack | pass at every corner in both modes | sign-off slack |
 | uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | pass at every corner | sign-off slack |
-| slew, capacitance | Liberty's limits | 173 / 72 pins over (slow), 1 clock pin over (fast) | sign-off electrical |
-| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | slew passes; shift port skew 1.32 ns | sign-off clocks |
-| crossings | every crossing synchronized as stated | 12 of 13: a reset synchronizer's first stage feeds a lockup latch | sign-off crossings |
+| slew, capacitance | Liberty's limits | 156 / 73 pins over (slow), 10 / 43 (typical), 4 / 23 (fast) | sign-off electrical |
+| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | slew passes; shift port skew 1.41 ns at one register | sign-off clocks |
+| crossings | every crossing synchronized as stated | pass | sign-off crossings |
 | antennas | none | pass | sign-off antenna |
 | LVS | clean | pass on the release layout restreamed with the seal ring at the die's outline | sign-off LVS (run record "Seal ring at the die's outline") |
 | DRC with the main, extra and density rules | clean | pass on the same restreamed layout | sign-off DRC (same record) |
-| static IR drop at the workload's power | 1.6% per rail | pass | sign-off IR |
-| power on the peak workload (line window) | reported | 74.09 mW | sign-off power |
-| timing exceptions | each with a written reason | 14 exceptions, 3,132 of 53,871 endpoints excepted (17,701 before) | sign-off exceptions |
-| signal layers | Metal1 to Metal5 | none above Metal5 | `scripts/check_signal_layers.tcl` |
-| memory BIST on the final netlist | passes; a fault is found | March C- passes on both ports of 8 line memories and on 2 comb memories; a stuck read bit in `u_line_mem5` port B is found | `scripts/bist_netlist.sh` |
-| scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass (trunk 0.40 um on Metal5) | project scripts |
-| supply EM at the workload's power | 40% of the DC limit | 22.1% worst wire (27.6% of the limit at 1.25 x) | `scripts/em_check.py` |
+| static IR drop at the workload's power | 1.6% per rail | 0.49% VDD, 0.32% VSS | sign-off IR |
+| power on the peak workload (line window) | reported | 74.09 mW | sign-off power (release run of the closure, `6979f2f`) |
+| timing exceptions | each with a written reason | 14 exceptions, 3,132 of 53,871 endpoints excepted (17,701 before) | sign-off exceptions (release run of the closure, `6979f2f`) |
+| signal layers | Metal1 to Metal5 | none above Metal5 | `scripts/check_signal_layers.tcl` (release run of the closure, `6979f2f`) |
+| memory BIST on the final netlist | passes; a fault is found | March C- passes on both ports of 8 line memories and on 2 comb memories; a stuck read bit in `u_line_mem5` port B is found | `scripts/bist_netlist.sh` (release run of the closure, `6979f2f`) |
+| scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass (trunk 0.40 um on Metal5) | project scripts (release run of the closure, `6979f2f`) |
+| supply EM at the workload's power | 40% of the DC limit | 22.1% worst wire (27.6% of the limit at 1.25 x) | `scripts/em_check.py` (release run of the closure, `6979f2f`) |
 | hand-off views read back | every view read by a tool | all 11 (release layout of `1078d9c`) | `scripts/views.sh` |
 
 ## Using it
