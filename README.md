@@ -11,10 +11,10 @@ configuration arrives in CRC-8 packets on a nibble-wide downlink. The core runs 
 
 ![routed die](doc/nerine_routed.png)
 
-The picture shows the routed die of the closure trial (2816 x 2780 um): the two blocks of four
-line memories facing their pin channels (southeast and northwest), the two comb memories side by
-side above the southeast block, the analog block filling the northeast corner and the logic in the
-L around them.
+The picture shows the final layout of the latest release run (2816 x 2780 um, commit `b987142`,
+drawn by `make layout-picture`): the two blocks of four line memories facing their pin channels
+(southeast and northwest), the two comb memories side by side above the southeast block, the
+analog block filling the northeast corner and the logic in the L around them.
 
 ## Status
 
@@ -69,8 +69,8 @@ Open, each with its figure and cause in `signoff/pending`:
 DRC, LVS and the project's scripts of the latest release run were still running when this
 commit was made; their rows below name the run that they come from.
 
-The closure trial (run record "Closure trial") is the layout of the picture and of the integration
-notes' pad table; the power-integrity results and the hand-off views' read-back are from the
+The closure trial (run record "Closure trial") is the layout of the integration notes' pad table
+(the die and pads have not changed since); the power-integrity results and the hand-off views' read-back are from the
 earlier release layout (commit `1078d9c`) and name it.
 
 `make ci` passed on a clean checkout of commit `b987142` (6 passed, 0 failed, 17 minutes); the
