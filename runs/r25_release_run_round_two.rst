@@ -41,8 +41,10 @@ Sign-off command
    * - check
      - result
    * - design, placement, antenna, size, structure, equiv, bench, parasitics, corners, grid, macros,
-       coverage, exceptions, constrained, sdc, rtl, mutants, power, gatesim, ir
-     - pass (gatesim 18 of 18, equiv 6 of 6, grid 11 of 11, IR 0.49% on VDD and 0.32% on VSS)
+       coverage, exceptions, constrained, sdc, rtl, mutants, power, gatesim, ir, drc, lvs, goals
+     - pass (gatesim 18 of 18, equiv 6 of 6, grid 11 of 11, IR 0.49% on VDD and 0.32% on VSS,
+       power 77.94 mW over the workload's line window, 14 exceptions with 3,136 of 53,824
+       endpoints excepted, DRC 3 of 3 and LVS 26 of 26)
    * - crossings
      - pass on the design; the check failed only on the pending row left from the last run
    * - slack
@@ -81,5 +83,27 @@ as the electrical misses. The next round must let the hold session see the slow 
 the forwarded clock's checks left to a session of their own), and find why the ECO's repair at
 the slow corner left these drivers in place.
 
-Not run in this record: the project's scripts, DRC and LVS were still running when it was
-written; the README gives their results.
+Verdict: ``SIGNOFF FAIL``, 23 checks passed; failed: crossings (the pending row only); open:
+routing, slack, clocks, electrical.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - EM (``scripts/em_check.py``)
+     - pass: worst wire 21.1% of the DC limit (VDD Metal1 at 994.56, 366.66 um), 26.4% at 1.25 x;
+       worst via 3.7% (VDD TopVia2, west ring)
+   * - four-state reset, scan flush, memory BIST on the final netlist, signal layers, clock trunk,
+       TopMetal2 spacing
+     - pass; BIST passes on every port and finds the stuck read bit of ``u_line_mem5`` port B
+   * - floorplan check
+     - fail: utilization 60.3% (1.055 mm2 of cells) against 52% +- 1; every other item passes,
+       the 17 ADC input registers included
+
+The cell area rose from 0.958 mm2 at global route to 1.055 mm2 in the final layout. The ECO's
+shift session, with 0.2 ns of hold margin, changed 12,717 cells; the margin is to be revisited
+with the area it costs.

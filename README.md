@@ -31,18 +31,19 @@ and the project's scripts; `make views` writes the hand-off views and reads each
 
 The latest release run (run record "Release run of closure round two") is `make signoff` with
 the committed settings and nothing widened on the command line, on a clean checkout of commit
-`b987142`. Its figures are in the table below; the earlier release run (run record "Release run
-of the closure", commit `6979f2f`) is named where a figure still comes from it. Passed among
-others: bench, coverage, mutants, gate-level simulation (18 of 18), equivalence, crossings,
-grid, placement, antennas, IR, power, constraints and exceptions, and hold at every corner and
-in both modes.
+`b987142`. It ended `SIGNOFF FAIL` with 23 checks passed, among them bench, coverage, mutants,
+gate-level simulation (18 of 18), equivalence, grid, placement, antennas, IR, power, DRC, LVS,
+constraints and exceptions, and hold at every corner and in both modes. Its crossings check
+failed only on the pending row left from the run before (the design passes; the row is removed).
+Of the project's scripts, EM, four-state reset, scan flush, memory BIST on the final netlist,
+signal layers, clock trunk and TopMetal2 spacing pass, and the floorplan check fails on
+utilization.
 
 Closed in this round, each at the cause that the earlier release run's reports show (run records
 "Seal ring at the die's outline", "Closure round two: trials" and the release run's):
 
 - DRC and LVS: the kit's seal-ring script draws the ring with its axes swapped on a die that is
-  not square. With the ring at the die's outline, the earlier release layout passes the sign-off
-  command's DRC and LVS (`signoff run --only drc,lvs` on the restreamed layout).
+  not square; with the ring at the die's outline both pass;
 - crossings: synchronizer first stages feed only flops of their own branch;
 - hold at every corner and mode (-0.046 ns fast and -0.012 ns typical before);
 - the comb memories' clock slew at the fast corner, each with its own clock buffer;
@@ -60,14 +61,12 @@ Open, each with its figure and cause in `signoff/pending`:
   of two northwest memories over the macros' slew limit;
 - shift-mode port skew 1.41 ns at one register (`u_line_mem4.b_read_done`; 1.32 ns at 192
   registers before, all ADC flops, now within the limit);
-- utilization on the final layout above 52% +- 1: the die is the widest that the outline goal
-  allows (run record "Die outline and the analog corner");
+- utilization on the final layout 60.3% against 52% +- 1 (54.9% before): the die is the widest
+  that the outline goal allows (run record "Die outline and the analog corner"), and the ECO's
+  shift session with 0.2 ns of hold margin added about 0.1 mm2 of cells after global route;
 - the south core supply pads are not joined to the core ring (see the power-integrity results);
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
   TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
-
-DRC, LVS and the project's scripts of the latest release run were still running when this
-commit was made; their rows below name the run that they come from.
 
 The closure trial (run record "Closure trial") is the layout of the integration notes' pad table
 (the die and pads have not changed since); the power-integrity results and the hand-off views' read-back are from the
@@ -90,7 +89,7 @@ Figures below come from the latest release run (commit `b987142`) unless the row
 | line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | sign-off bench |
 | bench runs, coverage, mutants | all pass; 90% lines and branches; mutant bars | 14 of 14; pass; pass | sign-off run |
 | die outline | at most 7,830,000 um2 | 2816 x 2780 um, 7,828,480 um2 | `flow/config.mk` |
-| utilization of the free area, final layout | 52% +- 1 | 54.9% (0.960 mm2 of cells in 1.749 mm2) | floorplan check (release run of the closure, `6979f2f`) |
+| utilization of the free area, final layout | 52% +- 1 | 60.3% (1.055 mm2 of cells in 1.749 mm2; 0.958 mm2 at global route) | floorplan check |
 | setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | +0.212 / +0.049 ns, 55,487 cells | stage reports |
 | setup after routing, every mode and corner | no negative slack | -1.861 ns (func, slow, 132 endpoints); typical, fast and shift pass | sign-off slack |
 | hold, recovery, removal | no negative slack | pass at every corner in both modes | sign-off slack |
@@ -99,15 +98,15 @@ Figures below come from the latest release run (commit `b987142`) unless the row
 | clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | slew passes; shift port skew 1.41 ns at one register | sign-off clocks |
 | crossings | every crossing synchronized as stated | pass | sign-off crossings |
 | antennas | none | pass | sign-off antenna |
-| LVS | clean | pass on the release layout restreamed with the seal ring at the die's outline | sign-off LVS (run record "Seal ring at the die's outline") |
-| DRC with the main, extra and density rules | clean | pass on the same restreamed layout | sign-off DRC (same record) |
+| LVS | clean | pass | sign-off LVS |
+| DRC with the main, extra and density rules | clean | pass | sign-off DRC |
 | static IR drop at the workload's power | 1.6% per rail | 0.49% VDD, 0.32% VSS | sign-off IR |
-| power on the peak workload (line window) | reported | 74.09 mW | sign-off power (release run of the closure, `6979f2f`) |
-| timing exceptions | each with a written reason | 14 exceptions, 3,132 of 53,871 endpoints excepted (17,701 before) | sign-off exceptions (release run of the closure, `6979f2f`) |
-| signal layers | Metal1 to Metal5 | none above Metal5 | `scripts/check_signal_layers.tcl` (release run of the closure, `6979f2f`) |
-| memory BIST on the final netlist | passes; a fault is found | March C- passes on both ports of 8 line memories and on 2 comb memories; a stuck read bit in `u_line_mem5` port B is found | `scripts/bist_netlist.sh` (release run of the closure, `6979f2f`) |
-| scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass (trunk 0.40 um on Metal5) | project scripts (release run of the closure, `6979f2f`) |
-| supply EM at the workload's power | 40% of the DC limit | 22.1% worst wire (27.6% of the limit at 1.25 x) | `scripts/em_check.py` (release run of the closure, `6979f2f`) |
+| power on the peak workload (line window) | reported | 77.94 mW | sign-off power |
+| timing exceptions | each with a written reason | 14 exceptions, 3,136 of 53,824 endpoints excepted | sign-off exceptions |
+| signal layers | Metal1 to Metal5 | none above Metal5 | `scripts/check_signal_layers.tcl` |
+| memory BIST on the final netlist | passes; a fault is found | March C- passes on both ports of 8 line memories and on 2 comb memories; a stuck read bit in `u_line_mem5` port B is found | `scripts/bist_netlist.sh` |
+| scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass | project scripts |
+| supply EM at the workload's power | 40% of the DC limit | 21.1% worst wire, VDD Metal1 (26.4% of the limit at 1.25 x) | `scripts/em_check.py` |
 | hand-off views read back | every view read by a tool | all 11 (release layout of `1078d9c`) | `scripts/views.sh` |
 
 ## Using it
