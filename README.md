@@ -62,15 +62,16 @@ Open, each with its figure and cause in `signoff/pending`:
 - shift-mode port skew 1.41 ns at one register (`u_line_mem4.b_read_done`; 1.32 ns at 192
   registers before, all ADC flops, now within the limit);
 - utilization on the final layout 60.3% against 52% +- 1 (54.9% before): the die is the widest
-  that the outline goal allows (run record "Die outline and the analog corner"), and the ECO's
-  shift session with 0.2 ns of hold margin added about 0.1 mm2 of cells after global route;
+  that the outline goal allows (run record "Die outline and the analog corner"), and the cell
+  area grew by 0.1 mm2 between global route and the final layout, in the ECO;
 - the south core supply pads are not joined to the core ring (see the power-integrity results);
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
   TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
 
 The closure trial (run record "Closure trial") is the layout of the integration notes' pad table
-(the die and pads have not changed since); the power-integrity results and the hand-off views' read-back are from the
-earlier release layout (commit `1078d9c`) and name it.
+(the die and pads have not changed since). The power-integrity results and the hand-off views'
+read-back are from the earlier release layout (commit `1078d9c`) and name it; `make views` and
+`make power-integrity` were not run on the latest release layout.
 
 `make ci` passed on a clean checkout of commit `b987142` (6 passed, 0 failed, 17 minutes); the
 commits after it change only documents and the pending rows.
