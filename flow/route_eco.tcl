@@ -73,6 +73,7 @@ if { $eco_kind == "shift" } {
 }
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
 if { $eco_kind != "setup" } {
   set before [dict create hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \

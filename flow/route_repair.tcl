@@ -9,6 +9,7 @@
 # up to 0.9 ns at the fast corner and a hold pass on the router's parasitics crawled (ten moves a
 # minute on 684 endpoints).
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

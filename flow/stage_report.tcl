@@ -21,6 +21,7 @@ if { ![string match 3_* $stage] } {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set corner [lindex $::env(CORNERS) 0]
 
 # parasitics as far as the stage has wires
