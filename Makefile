@@ -74,9 +74,9 @@ cts: place
 
 # Global route and its repair, judged at each corner in a session of its own before detailed
 # routing starts. Overflow stops the global router itself. After detailed routing, ECO rounds repair
-# on the extracted wires (setup, then shift-mode hold from the setup session, then hold) and route
-# the die again, until a round finds nothing to repair. A round takes about as long as the route
-# stage, and one is run by default.
+# the routed layout (setup, then shift-mode hold from the setup session, then hold, then setup
+# again from the hold session) and route the die again, until a round finds nothing to repair. A
+# round takes longer than the route stage, and one is run by default.
 ECO_ROUNDS ?= 1
 route: cts
 	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)

@@ -967,21 +967,33 @@ of the full die").
 Detailed routing starts only from a global route whose worst slack at both corners is no worse
 than -0.5 ns for setup and -0.1 ns for hold. The repair on the global route's parasitics runs in
 two rounds, each followed by legalization and an incremental global route, because the new routes
-of the first round's changes move other nets off the paths that it saw.
+of the first round's changes move other nets off the paths that it saw. The global route's
+estimates use a resistance and capacitance per layer fitted to the kit's extraction of a routed
+layout (``flow/layer_rc.tcl``, made by ``scripts/fit_layer_rc.py``). The platform's table gives
+Metal5 less than half the extracted capacitance (0.086 against 0.202 fF/um), and the nets that
+detour round the memory blocks run mostly on Metal5, so the repair left them on small drivers and
+the loss appeared only after extraction. With the fitted values the estimate of the routed layout
+reads within a few percent of its extraction (-2.276 against -2.293 ns of setup). Placement and
+the clock trees keep the platform's values per unit length.
 
-Routing and extraction add what the global route's estimate misses, mostly long nets on small
-drivers, so a post-route ECO follows (``flow/route_eco.tcl``). Its setup session extracts the
-routed die with the kit's rules, as sign-off does, and repairs slew, capacitance and setup with the
-slow corner loaded, with 20% slew and capacitance margin and 0.3 ns of setup margin. A shift
-session then repairs the shift mode's hold with both corners loaded, and a hold session the
-functional hold with the fast corner loaded, with 0.1 ns of margin. One corner a session,
-because with both loaded the forwarded ``ul_clk`` takes the slow corner's latency at the fast one.
-Each session routes its changed nets globally in increments, and every other net keeps the guides
-of the route stage. The die is then routed again in detail along those guides, with up to three
-antenna rounds. An incremental detailed route of the changed nets alone stopped on untouched
-nets' wires at memory pins (``DRT-1010``), which is why every wire is routed again. A new global
-route of the whole die, as the ECO first did, took other paths round the memory blocks, whose pin
-channels are reached only through their mouths and the gaps between the memories, and undid
-part of the repair (173 slew misses after it in the release run of the closure). The shift
-session keeps 0.2 ns of hold margin, since the second routing left shift hold at -0.046 ns after
-0.1 ns.
+Routing and extraction still add what the global route's guides do not fix, so a post-route ECO
+follows (``flow/route_eco.tcl``). Its setup session repairs slew, capacitance and setup at the
+slow corner, with 20% slew and capacitance margin and 0.3 ns of setup margin. A shift session
+then repairs the shift mode's hold with both corners loaded, and a hold session the functional
+hold at the fast corner with 0.1 ns of margin. A recover session last repairs slew, capacitance
+and setup at the slow corner again, with the hold session's delay cells kept, because the hold
+session cannot see the slow corner. The functional sessions load one corner each, because with
+both loaded the generated clocks (the port-B clocks and the forwarded ``ul_clk``) take the slow
+corner's latency at the fast one. Each session logs the figures of the extracted layout and then
+repairs on the global route's estimate, which covers the nets that the repair itself creates and
+moves. The router in the installed tools can abort an incremental route (``GRT-0183``, a heap
+underflow in its maze search, and once ``GRT-0116``), and a session that meets this runs again on
+the extracted wires alone. Each session routes its changed nets globally in increments, and every
+other net keeps the guides of the route stage. The die is then routed again in detail along those
+guides, with up to three antenna rounds. An incremental detailed route of the changed nets alone
+stopped on untouched nets' wires at memory pins (``DRT-1010``), which is why every wire is routed
+again. A new global route of the whole die, as the ECO first did, took other paths round the
+memory blocks, whose pin channels are reached only through their mouths and the gaps between the
+memories, and undid part of the repair (173 slew misses after it in the release run of the
+closure). The shift session keeps 0.2 ns of hold margin, since the second routing left shift hold
+at -0.046 ns after 0.1 ns.

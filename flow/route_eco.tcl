@@ -1,15 +1,20 @@
-# Post-route ECO: repair on the extracted wires, then routing again
+# Post-route ECO: repair on the routed layout, then routing again
 # Routing and extraction add what the global route's estimate misses: in the release run setup
 # went from -0.49 ns at global route to -3.22 ns, with 546 slew and 183 capacitance misses on nets
-# left on small drivers. A round has two sessions, one corner each, since with several corners
-# loaded the forwarded ul_clk takes the slow corner's latency at the fast one (ul_valid read
-# -2.7 ns of hold in such a session, -0.18 ns at sign-off). The setup session extracts the routed
-# database as sign-off does and repairs slew, capacitance and setup with the slow corner; the hold
-# session extracts again and repairs hold with the fast corner. Nets that the setup session changed
-# have no wires in the hold session and are read without wire load there (EST-0027), which makes
-# their hold look worse, not better.
+# left on small drivers. A round has four sessions. The setup session repairs slew, capacitance
+# and setup at the slow corner, the shift session hold in the shift mode at both corners, the hold
+# session functional hold at the fast corner, and the recover session slew, capacitance and setup
+# at the slow corner again, on the paths that the hold session's cells lengthened, and routes the
+# die. The functional sessions load one corner each, since with both loaded the port-B and
+# forwarded clocks, which are generated, take the slow corner's latency at the fast one (removal
+# at the port-B read registers read -1.08 ns, -0.10 ns with the fast corner alone). Each session
+# extracts the layout as sign-off does and logs the figures, then repairs on global-route
+# estimates with the layer RC fitted to the extraction, which read within a few percent of it:
+# nets that a repair creates or changes have no wires, and read from the extraction alone they
+# were bare pins, so the later sessions buffered for loads that were not there and the setup
+# session left new long segments on small drivers.
 # An incremental detailed route of the changed nets stopped on wires of untouched nets at memory
-# pins (DRT-1010, non-orthogonal wire) in the trial, so the hold session routes the whole die
+# pins (DRT-1010, non-orthogonal wire) in the trial, so the recover session routes the whole die
 # again on the repaired placement. A new global route of the whole die then took other paths round
 # the memory blocks, whose pin channels are reached only through their mouths and the gaps
 # between the memories, and left 173 slew misses on nets repaired for their old paths. Each
@@ -75,7 +80,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
-if { $eco_kind != "setup" } {
+if { $eco_kind == "shift" || $eco_kind == "hold" } {
   set before [dict create hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
     hold_tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
   set clean [expr { [dict get $before hold] >= 0.0 }]
@@ -119,24 +124,69 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-if { !$clean } {
-  # The die is routed again after the repair, and its new wires differ from those repaired on (a
-  # trial with small margins went from -2.72 ns and 284 slew and capacitance misses before the
-  # repair to -2.16 ns and 386 after routing again), so the repair keeps wide margins.
-  if { $eco_kind == "hold" } {
-    repair_with_reach repair_timing -hold -hold_margin 0.1 -verbose
-  } elseif { $eco_kind == "shift" } {
-    # the release run's second routing left shift hold at -0.046 ns after a 0.1 ns margin
-    repair_with_reach repair_timing -hold -hold_margin 0.2 -verbose
-  } else {
-    repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
-    repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 \
-      -verbose
-  }
-  detailed_placement -max_displacement {3000 500}
-  check_placement -verbose
+
+# The installed router's incremental maze search can abort on a net in a memory pin channel or
+# on a clock net (GRT-0183, heap underflow), as it did in the trial on a write-data net with a
+# hold buffer and on a leaf net of the core tree, and with the estimate updated move by move the
+# hold session's incremental route once ended over capacity (GRT-0116). A session that stops
+# runs again from its input on the extracted wires alone, as the ECO did before.
+set extracted_only [info exists ::env(ECO_EXTRACTED_ONLY)]
+if { !$extracted_only } {
+  estimate_parasitics -global_routing
+  set estimate [dict create setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+  utl::info FLW 73 "eco $eco_kind round $eco_round on the global-route estimate: $estimate"
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${eco_kind}_$eco_round.rpt
+set repair_failed [catch {
+  if { !$clean && ![info exists ::env(ECO_RECOVER_SKIP)] } {
+    # The die is routed again after the repair, and its new wires differ from those repaired on (a
+    # trial with small margins went from -2.72 ns and 284 slew and capacitance misses before the
+    # repair to -2.16 ns and 386 after routing again), so the repair keeps wide margins.
+    if { $eco_kind == "hold" } {
+      repair_with_reach repair_timing -hold -hold_margin 0.1 -verbose
+    } elseif { $eco_kind == "shift" } {
+      # the release run's second routing left shift hold at -0.046 ns after a 0.1 ns margin
+      repair_with_reach repair_timing -hold -hold_margin 0.2 -verbose
+    } elseif { $eco_kind == "recover" } {
+      # The hold session sees only the fast corner, and in the release run one of its delay cells
+      # lengthened the worst setup path. Slew, capacitance and setup are repaired again at the
+      # slow corner with the hold session's cells kept as they are.
+      set cells [open $::env(RESULTS_DIR)/5_eco_hold.cells]
+      set hold_cells [get_cells [split [string trim [read $cells]] \n]]
+      close $cells
+      if { [llength $hold_cells] > 0 } {
+        set_dont_touch $hold_cells
+      }
+      repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
+      repair_with_reach repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -repair_tns 100 \
+        -verbose
+      if { [llength $hold_cells] > 0 } {
+        unset_dont_touch $hold_cells
+      }
+    } else {
+      repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
+      repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 \
+        -verbose
+    }
+    detailed_placement -max_displacement {3000 500}
+    check_placement -verbose
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${eco_kind}_$eco_round.rpt
+} message]
+if { $repair_failed } {
+  if { !$extracted_only } {
+    utl::warn FLW 74 "eco $eco_kind round $eco_round stopped ([lindex [split $message \n] 0]), run again on the extracted wires alone"
+    set ::env(ECO_EXTRACTED_ONLY) 1
+  } elseif { $eco_kind == "recover" && ![info exists ::env(ECO_RECOVER_SKIP)] } {
+    # the die is routed without the recover repair rather than not at all
+    utl::warn FLW 75 "eco recover round $eco_round stopped again ([lindex [split $message \n] 0]), routed without its repair"
+    set ::env(ECO_RECOVER_SKIP) 1
+  } else {
+    error $message
+  }
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco.tcl >@ stdout 2>@ stderr
+  exit
+}
 set changed 0
 dict for {name state} [cell_states $block] {
   if { ![dict exists $was $name] || [dict get $was $name] != $state } {
@@ -150,7 +200,7 @@ utl::info FLW 72 "eco $eco_kind round $eco_round: $changed cells new, moved or r
 # flops of the chains missed hold by -1.41 ns at the slow corner after routing in the trial,
 # although the tree stage's pass had met them on the placement's estimate. Constraints cannot be
 # swapped within a session, so it runs as a session of its own.
-if { $eco_kind != "hold" } {
+if { $eco_kind == "setup" || $eco_kind == "shift" } {
   set marker [open $::env(RESULTS_DIR)/5_eco_setup.changed [expr { $eco_kind == "setup" ? "w" : "a" }]]
   puts $marker $changed
   close $marker
@@ -158,6 +208,7 @@ if { $eco_kind != "hold" } {
   puts "eco: $eco_kind round $eco_round [expr { $clean ? "clean" : "repaired" }]"
   if { $eco_kind == "setup" } {
     set ::env(ECO_KIND) shift
+    unset -nocomplain ::env(ECO_EXTRACTED_ONLY)
     set ::env(CORNERS) "slow fast"
     exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco.tcl \
       > $::env(LOG_DIR)/5_4_eco_shift_$eco_round.log 2>@ stderr
@@ -171,15 +222,35 @@ if { $eco_kind != "hold" } {
   exit
 }
 
-set marker [open $::env(RESULTS_DIR)/5_eco_setup.changed]
-foreach count [split [string trim [read $marker]] \n] {
-  set changed [expr { $changed + $count }]
-}
-close $marker
-if { $changed == 0 } {
-  puts "eco: hold round $eco_round clean, nothing changed"
+# The hold session hands its placement and the names of its new cells to a recover session at
+# the slow corner, which then routes the die.
+if { $eco_kind == "hold" } {
+  set marker [open $::env(RESULTS_DIR)/5_eco_setup.changed]
+  set total $changed
+  foreach count [split [string trim [read $marker]] \n] {
+    set total [expr { $total + $count }]
+  }
+  close $marker
+  if { $total == 0 } {
+    puts "eco: hold round $eco_round clean, nothing changed"
+    exit
+  }
+  set cells [open $::env(RESULTS_DIR)/5_eco_hold.cells w]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $was [$inst getName]] } {
+      puts $cells [$inst getName]
+    }
+  }
+  close $cells
+  write_db $repaired
+  set ::env(ECO_KIND) recover
+  set ::env(CORNERS) slow
+  set ::env(ECO_CHANGED) $total
+  unset -nocomplain ::env(ECO_EXTRACTED_ONLY)
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco.tcl >@ stdout 2>@ stderr
   exit
 }
+set changed [expr { $changed + $::env(ECO_CHANGED) }]
 
 # The whole die is routed again in detail along the guides. Antennas are repaired on the guides,
 # so the old wires go first.
