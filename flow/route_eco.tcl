@@ -263,6 +263,10 @@ repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/route_fill.tcl
 
+# The incremental global route of a session on the estimate left the core clock trunk with
+# guides that miss its pad pin (DRT-0218 in the release run), so they are drawn again.
+source $::env(FLOW_SCRIPTS)/trunk_guides.tcl
+
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${eco_round}_drc.rpt -verbose 1 \
   -drc_report_iter_step 5]
 detailed_route {*}$::all_args
