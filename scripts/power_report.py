@@ -16,7 +16,7 @@ CORE_PERIOD_NS = 10.0
 SCOPE = "nerine_tb/dut"
 # the annotation that the sign-off run asks of its own activity
 ANNOTATED = 0.95
-# the workload's whole run read here and by the sign-off run must agree this closely
+# the workload's line window read here and by the sign-off run must agree this closely
 AGREE = 0.01
 
 NET_LINE = re.compile(r"^\s*\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)$")
@@ -189,10 +189,13 @@ def main():
         os.makedirs(arguments.tables, exist_ok=True)
         table = powers(arguments.signoff, files, arguments.tables)
 
-        whole = table["run:workload"]["Total"][3]
-        if abs(whole - signed) > AGREE * signed:
-            raise CannotRun("the workload's whole run gives %.3f mW here and %.3f mW in %s"
-                            % (whole, signed, report))
+        # the sign-off configuration reads power over the workload's line window
+        if "window:workload" not in table:
+            raise CannotRun("no line window of the workload run in %s/runs" % arguments.activity)
+        window_power = table["window:workload"]["Total"][3]
+        if abs(window_power - signed) > AGREE * signed:
+            raise CannotRun("the workload's line window gives %.3f mW here and %.3f mW in %s"
+                            % (window_power, signed, report))
 
         # every run whole, and its line window where it sends two line packets or more
         run_rows = []
@@ -332,7 +335,7 @@ def main():
 
     for row in run_rows:
         print("%-20s whole run %8s us %8s mW, window %8s us %8s mW" % (row[0], row[1], row[2], row[4], row[5]))
-    print("sign-off run: %.2f mW for the workload's whole run" % signed)
+    print("sign-off run: %.2f mW for the workload's line window" % signed)
     print("POWER REPORT DONE")
     return 0
 
