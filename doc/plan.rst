@@ -990,7 +990,8 @@ moves. The router in the installed tools can abort an incremental route (``GRT-0
 underflow in its maze search, and once ``GRT-0116``), and a session that meets this runs again on
 the extracted wires alone. Each session routes its changed nets globally in increments, and every
 other net keeps the guides of the route stage. The die is then routed again in detail along those
-guides, with up to three antenna rounds. An incremental detailed route of the changed nets alone
+guides, with up to three antenna rounds. The core clock trunk's guides are drawn again first,
+because a session's incremental route on the estimate left them off the trunk's pad pin. An incremental detailed route of the changed nets alone
 stopped on untouched nets' wires at memory pins (``DRT-1010``), which is why every wire is routed
 again. A new global route of the whole die, as the ECO first did, took other paths round the
 memory blocks, whose pin channels are reached only through their mouths and the gaps between the

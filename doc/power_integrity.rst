@@ -15,10 +15,11 @@ power of the peak workload. Drop and current scale linearly with power, so at th
 power the limits are 1.6% and 40%. The sign-off configuration holds the drop to 1.6%, and the
 project's EM check (``scripts/em_check.py``) holds each wire and via to 40%.
 
-The figures below come from the release run of the last full pass, ``make signoff`` on commit
-``1078d9c`` (run record "Release run"): its sign-off outputs in ``build/signoff/nerine`` and its
-final layout in ``build/nerine/final``. Every table names the files it was made from. Later runs
-replace these figures, and ``make power-integrity`` regenerates every table and picture.
+The figures below come from the release run of closure round two, ``make signoff`` on a clean
+checkout of commit ``b987142`` (run record "Release run of closure round two"): its sign-off
+outputs in ``build/signoff/nerine`` and its final layout in ``build/nerine/final``. Every table
+names the files it was made from. Later runs replace these figures, and ``make power-integrity``
+regenerates every table and picture.
 
 Summary
 -------
@@ -33,39 +34,38 @@ Summary
      - from
    * - static drop, VDD
      - 2%
-     - 0.401% (4.81 mV)
-     - 0.501%
+     - 0.487% (5.85 mV)
+     - 0.609%
      - ``ir/VDD.log``, ``ir/VDD.voltage.csv``
    * - static drop, VSS
      - 2%
-     - 0.322% (3.86 mV)
-     - 0.402%
+     - 0.324% (3.89 mV)
+     - 0.405%
      - ``ir/VSS.log``, ``ir/VSS.voltage.csv``
    * - worst grid wire
      - 50% of the DC limit
-     - 18.2% (VSS Metal1 rail)
-     - 22.8%
+     - 21.1% (VDD Metal1 rail)
+     - 26.4%
      - ``ir/*.current.csv``, ``6_final.def``
    * - worst grid via
      - 50% of the DC limit
-     - 3.6% (VDD TopVia2, west ring)
-     - 4.5%
+     - 3.7% (VDD TopVia2, west ring)
+     - 4.6%
      - ``ir/*.current.csv``, ``6_final.def``
-   * - power, whole workload run
-     - reported
-     - 74.21 mW (64.43 mW without the pads)
-     -
-     - ``report.json`` of the sign-off run
    * - power, workload line window
      - reported
-     - 77.17 mW (67.08 mW without the pads)
+     - 77.94 mW (72.10 mW without the pads)
+     -
+     - ``report.json`` of the sign-off run, ``power_runs.csv``
+   * - power, whole workload run
+     - reported
+     - 74.75 mW (69.07 mW without the pads)
      -
      - ``power_runs.csv`` of ``scripts/power_report.py``
 
 Both rails and every grid wire and via are within the specification's limits with a wide margin.
-The sign-off run solves the grid at the average power of the whole workload run. The core power of
-the line window is 4.1% higher, and the memory BIST run draws more than either (see Power of the
-bench runs).
+The sign-off run solves the grid at the power of the workload's line window, which its
+configuration names, and the memory BIST run draws more (see Power of the bench runs).
 
 Peak workload
 -------------
@@ -218,8 +218,8 @@ Power of the bench runs
 
 The power of each run is computed from its activity on the final netlist, in the same way as the
 sign-off run computes the workload's: typical corner, the parasitics that the sign-off run
-extracted, its port loads and its macro models (see Activity and power). For the workload's whole
-run this gives 74.22 mW, against 74.21 mW in the sign-off run's ``report.json``. The line window
+extracted, its port loads and its macro models (see Activity and power). For the workload's line
+window this gives 77.94 mW, as in the sign-off run's ``report.json``. The line window
 of a run lies between the start of its first line packet and the start of its last one before any
 reset. The core power leaves out the pads, as the IR analysis does.
 
@@ -233,85 +233,85 @@ reset. The core power leaves out the pads, as the IR analysis does.
      - line window (us)
      - total (mW)
      - core (mW)
-   * - ``test=bist``
+   * - test=bist
      - 517.7
-     - 90.75
-     - 83.12
+     - 92.25
+     - 87.83
      - 486.4
-     - 93.07
-     - 85.44
-   * - ``test=registers``
+     - 94.61
+     - 90.19
+   * - test=registers
      - 76.0
-     - 53.85
-     - 45.75
+     - 52.31
+     - 47.59
      - 12.8
-     - 77.65
-     - 67.20
-   * - ``test=workload``
-     - 86.9
-     - 74.22
-     - 64.43
-     - 51.2
-     - 77.17
-     - 67.08
-   * - ``test=adc_phase``
+     - 78.21
+     - 72.15
+   * - test=adc_phase
      - 88.6
-     - 74.11
-     - 64.36
+     - 74.65
+     - 69.00
      - 51.2
-     - 77.17
-     - 67.09
-   * - ``test=loop``
+     - 77.95
+     - 72.11
+   * - test=workload
+     - 86.9
+     - 74.75
+     - 69.07
+     - 51.2
+     - 77.94
+     - 72.10
+   * - test=loop
      - 117.7
-     - 72.92
-     - 63.20
+     - 73.03
+     - 67.40
      - 51.2
-     - 75.80
-     - 65.82
-   * - ``test=lines``
-     - 2,745.6
-     - 74.33
-     - 65.58
-     - 1,664.0
-     - 72.92
-     - 65.11
-   * - ``test=arming``
+     - 76.15
+     - 70.37
+   * - test=lines
+     - 2745.6
+     - 75.51
+     - 70.44
+     - 1664.0
+     - 74.48
+     - 69.96
+   * - test=arming
      - 215.4
-     - 72.50
-     - 64.37
+     - 73.86
+     - 69.15
      - 196.1
-     - 73.30
-     - 65.20
-   * - ``test=realign``
+     - 74.80
+     - 70.11
+   * - test=realign
      - 19.4
-     - 66.89
-     - 58.79
-     -
-     -
-     -
-   * - ``test=resets``
+     - 66.60
+     - 61.91
+     - -
+     - -
+     - -
+   * - test=resets
      - 697.4
-     - 49.21
-     - 41.89
-     -
-     -
-     -
-   * - ``test=bist``, first BIST run
-     -
-     -
-     -
-     - 170.0 (70 to 240)
-     - 99.79
-     - 92.52
+     - 47.32
+     - 43.06
+     - -
+     - -
+     - -
+   * - test=bist, 70.0 to 240.0 us
+     - -
+     - -
+     - -
+     - 170.0
+     - 101.48
+     - 97.27
 
 Among the runs that do what the requirements name, the workload's line window is the peak. The
 ``registers`` and ``adc_phase`` runs stream the same noise, and the core power of their windows
-matches it within 0.2%. The ``bist`` run does more: it keeps the noise stream and both lanes
+matches it within 0.1%. The ``bist`` run does more: it keeps the noise stream and both lanes
 running while the memory BIST walks all ten SRAMs on both ports, and over the whole run the macros
 draw 17.0 mW instead of 1.4 mW. Inside its first BIST run (70 to 240 us) the ``bist`` run draws
-99.79 mW, 92.52 mW of it in the core and 25.2 mW in the macros. That is 38% above the core power of
-the workload's line window, more than the 1.25 x margin, in a state that the requirements do not
-name as the peak.
+101.48 mW, 97.27 mW of it in the core and 25.2 mW in the macros. That is 35% above the core power
+of the workload's line window, more than the 1.25 x margin, in a state that the requirements do
+not name as the peak.
 
 .. list-table:: Power of the workload's phases (``power_phases.csv``)
    :header-rows: 1
@@ -320,43 +320,50 @@ name as the peak.
      - from (us)
      - to (us)
      - total (mW)
-     - core (mW)
-   * - configuration
-     - 0
+     - core, no pads (mW)
+   * - config
+     - 0.000
      - 6.498
-     - 43.38
-     - 36.21
-   * - fill, stream to the first line packet
+     - 40.83
+     - 36.65
+   * - fill
      - 6.498
      - 30.030
-     - 74.43
-     - 67.16
-   * - line window
+     - 76.25
+     - 72.04
+   * - lines
      - 30.030
      - 81.230
-     - 77.17
-     - 67.08
-   * - last line packet and status
+     - 77.94
+     - 72.10
+   * - tail
      - 81.230
      - 86.935
-     - 88.68
-     - 68.24
+     - 85.23
+     - 73.38
+   * - busiest 3.2 us slice
+     - 83.200
+     - 86.400
+     - 86.41
+     - 73.86
+   * - quietest 3.2 us slice
+     - 3.200
+     - 6.400
+     - 40.12
+     - 35.94
 
 The run was also cut into 27 slices of 3.2 us (320 core cycles). From 9.6 us on, the core power of
-every slice lies between 67.7 and 68.7 mW, and the total rises from about 75 mW to 90 mW in
+every slice lies between 72.6 and 73.9 mW, and the total rises from about 77 mW to 86 mW in
 the slices in which a line packet leaves, because the uplink pads drive their board loads. A
-slice reads about 1 mW above a longer window. The 15 slices from 32 to 80 us average 68.08 mW in
-the core, and the same 48 us read as one file give 67.08 mW, because the power tool weights a cell's
-state-dependent energies by products of its pins' duty cycles, which is not linear in the
-activity. The window averages are the figures used here, as they are in sign-off.
+slice reads about 1 mW above a longer window. The 15 slices from 32 to 80 us average 73.09 mW in
+the core, and the whole line window read as one file gives 72.10 mW, because the power tool
+weights a cell's state-dependent energies by products of its pins' duty cycles, which is not
+linear in the activity. The window averages are the figures used here, as they are in sign-off.
 
-The sign-off configuration sets no window for the power check, so the sign-off run takes the
-average of the whole workload run, reset and configuration included: 64.43 mW in the core against
-67.08 mW in the line window, 4.1% more. Scaled by core power, the worst drop at the line window's
-power is 0.418% on VDD (0.522% at 1.25 x) and the worst wire carries 19.0% of its limit (23.7% at
-1.25 x).
-At the core power of the first BIST run the same scaling gives 0.576% on VDD (0.720% at 1.25 x)
-and 26.2% for the worst wire (32.7% at 1.25 x). These scaled figures are estimates, since the
+The sign-off configuration reads the power of the workload's line window, so the drop and the
+currents below are at 72.10 mW in the core. Over the whole workload run, reset and configuration
+included, the core draws 69.07 mW, 4.2% less. Scaled by core power, the first BIST run gives
+0.657% on VDD (0.821% at 1.25 x) and 28.5% for the worst wire (35.6% at 1.25 x). These scaled figures are estimates, since the
 current is not spread over the die in the same way in another state, and in BIST more of it flows
 into the SRAMs.
 
@@ -382,15 +389,16 @@ of the bench per second. ``make activity`` takes about seven minutes, six of the
 simulator.
 
 ``scripts/power_report.py`` reads each file into OpenROAD with ``scripts/power_runs.tcl`` and
-fails when a file annotates fewer than 95% of the netlist's pins (189,197 of 189,522 for the
-workload) or when the workload's whole run departs from the sign-off run's figure by more than 1%.
+fails when a file annotates fewer than 95% of the netlist's pins (200,312 of 200,956 for the
+workload) or when the workload's line window departs from the sign-off run's figure by more than
+1%.
 
 Static drop
 -----------
 
 The sign-off run's ``ir`` check solves each rail with the kit's resistances, fed at the bond pads
 of its six supply pads, with the power of each instance from its power check. The pads' own current
-is left out, so the rails carry 64.40 mW. ``scripts/ir_map.py`` reads the solver's voltage at every
+is left out, so the rails carry 72.10 mW. ``scripts/ir_map.py`` reads the solver's voltage at every
 instance terminal (``ir/NET.voltage.csv``), checks that its worst terminal agrees with the solver's
 log, and draws the maps below. The drop is shown per 10 um square as the worst terminal in it.
 
@@ -404,16 +412,16 @@ log, and draws the maps below. The drop is shown per 10 um square as the worst t
      - at 1.25 x
      - limit at 1.25 x
    * - VDD
-     - 64.40
-     - 4.81
-     - 0.401%
-     - 0.501%
+     - 72.10
+     - 5.85
+     - 0.487%
+     - 0.609%
      - 2.0%
    * - VSS
-     - 64.40
-     - 3.86
-     - 0.322%
-     - 0.402%
+     - 72.10
+     - 3.89
+     - 0.324%
+     - 0.405%
      - 2.0%
 
 .. list-table:: Worst instance of each hot spot, 150 um apart (``ir/*.voltage.csv``)
@@ -427,75 +435,75 @@ log, and draws the maps below. The drop is shown per 10 um square as the worst t
      - drop (mV)
      - at 1.25 x
    * - VDD
-     - ``clkbuf_6_0_0_core_clk_tree7721_regs``
-     - sg13g2_buf_8
-     - 496.8, 707.3
-     - body, southwest
-     - 4.813
-     - 0.501%
-   * - VDD
-     - ``u_core.g_lane[1].u_cic_integrator.stage3_i[9]$_DFF_PN0_``
-     - sg13g2_sdfrbpq_1
-     - 708.5, 721.5
-     - body, southwest
-     - 4.787
-     - 0.499%
-   * - VDD
-     - ``clkbuf_2_2_0_u_core.g_lane[1].u_cic_integrator.gclk2``
-     - sg13g2_buf_8
-     - 819.3, 828.3
-     - body, southwest
-     - 4.716
-     - 0.491%
-   * - VDD
-     - ``clkbuf_leaf_47_u_core.g_lane[1].u_cic_integrator.gclk3``
-     - sg13g2_buf_8
-     - 814.0, 547.6
-     - body, southwest
-     - 4.707
-     - 0.490%
-   * - VDD
-     - ``clkbuf_leaf_64_u_core.g_lane[1].u_cic_integrator.gclk2``
-     - sg13g2_buf_8
-     - 649.4, 547.6
-     - body, southwest
-     - 4.662
-     - 0.486%
-   * - VSS
-     - ``wire7731``
+     - ``core_clk_trunk7702``
      - sg13g2_buf_16
-     - 1002.0, 876.6
-     - body, west of u_line_mem2
-     - 3.862
-     - 0.402%
-   * - VSS
-     - ``core_clk_test7724``
-     - sg13g2_buf_8
-     - 1005.1, 377.7
+     - 1038.0, 367.2
      - body, west of u_line_mem0
-     - 3.538
-     - 0.369%
-   * - VSS
-     - ``clkbuf_6_2_0_core_clk_tree7721_regs``
-     - sg13g2_buf_8
-     - 718.0, 785.9
+     - 5.848
+     - 0.609%
+   * - VDD
+     - ``hold11429``
+     - sg13g2_dlygate4sd3_1
+     - 795.1, 774.6
      - body, southwest
-     - 3.428
-     - 0.357%
+     - 5.405
+     - 0.563%
+   * - VDD
+     - ``hold10136``
+     - sg13g2_dlygate4sd3_1
+     - 638.1, 774.6
+     - body, southwest
+     - 5.360
+     - 0.558%
+   * - VDD
+     - ``hold12464``
+     - sg13g2_dlygate4sd3_1
+     - 488.8, 729.9
+     - body, southwest
+     - 5.242
+     - 0.546%
+   * - VDD
+     - ``u_core.g_lane[0].u_cic_integrator.stage1_i[55]$_DFF_PN0_``
+     - sg13g2_sdfrbpq_1
+     - 1035.4, 745.2
+     - body, west of u_line_mem0
+     - 5.206
+     - 0.542%
    * - VSS
-     - ``clkbuf_2_3_0_u_core.g_lane[0].u_cic_integrator.gclk3``
+     - ``clkbuf_leaf_37_u_core.g_lane[1].u_cic_integrator.gclk2``
      - sg13g2_buf_8
-     - 806.8, 922.0
+     - 772.8, 794.1
+     - body, southwest
+     - 3.889
+     - 0.405%
+   * - VSS
+     - ``hold11347``
+     - sg13g2_dlygate4sd3_1
+     - 792.2, 612.6
+     - body, southwest
+     - 3.853
+     - 0.401%
+   * - VSS
+     - ``_153289_``
+     - sg13g2_nor2_1
+     - 892.4, 884.9
      - body, west
-     - 3.419
-     - 0.356%
+     - 3.843
+     - 0.400%
    * - VSS
-     - ``clkbuf_4_15_0_u_core.g_lane[1].u_cic_integrator.gclk1``
+     - ``clkbuf_leaf_13_u_core.g_lane[1].u_cic_integrator.gclk3``
      - sg13g2_buf_8
-     - 856.8, 703.4
+     - 623.5, 771.4
      - body, southwest
-     - 3.401
-     - 0.354%
+     - 3.800
+     - 0.396%
+   * - VSS
+     - ``hold11337``
+     - sg13g2_dlygate4sd3_1
+     - 924.7, 733.1
+     - body, southwest
+     - 3.781
+     - 0.394%
 
 .. image:: ir_drop_vdd.png
    :alt: static drop on VDD over the die
@@ -503,10 +511,11 @@ log, and draws the maps below. The drop is shown per 10 um square as the worst t
 .. image:: ir_drop_vss.png
    :alt: static drop on VSS over the die
 
-Both rails drop most in the southwest of the body, among the integrators of both lanes and the
-clock buffers that feed them. VSS peaks beside ``u_line_mem2``, near the west mouth of the southeast
-block's channel. The north arm, fed from the northern west pads and along the ring, drops less than
-the body.
+The worst terminal of VDD is the core clock trunk's ``sg13g2_buf_16`` at (1038, 367) um, in the
+south of the body west of ``u_line_mem0``, between the south pads, which have no stub to the ring
+(see Pad connections). The next ones, and the worst of VSS, lie in the southwest of the body among
+the integrators of both lanes and the clock buffers that feed them. The north arm, fed from the
+northern west pads and along the ring, drops less than the body.
 
 Supply electromigration
 -----------------------
@@ -542,7 +551,7 @@ counted and left out.
    * - TopVia2
      - 10 mA per cut
 
-The check finds 42,814 grid wires and 46,116 grid vias. The worst twenty of each follow, with their
+The check finds 43,498 grid wires and 45,309 grid vias. The worst twenty of each follow, with their
 current and share at 1.25 x.
 
 .. list-table:: Worst grid wires (``ir/*.current.csv``, ``6_final.def``)
@@ -556,166 +565,166 @@ current and share at 1.25 x.
      - current at 1.25 x (mA)
      - limit (mA)
      - share at 1.25 x
-   * - VSS
-     - Metal1
-     - 0.44
-     - 981.64, 362.88
-     - body, west of u_line_mem0
-     - 0.1003
-     - 0.4400
-     - 22.8%
    * - VDD
      - Metal1
      - 0.44
-     - 995.66, 366.66
-     - body, west of u_line_mem0
-     - 0.0964
-     - 0.4400
-     - 21.9%
-   * - VDD
-     - Metal1
-     - 0.44
-     - 992.07, 374.22
-     - body, west of u_line_mem0
-     - 0.0921
-     - 0.4400
-     - 20.9%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 541.50, 665.28
+     - 994.56, 366.66
      - body, southwest
-     - 0.0903
+     - 0.1161
+     - 0.4400
+     - 26.4%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 452.54, 808.92
+     - body, southwest
+     - 0.1096
+     - 0.4400
+     - 24.9%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 451.65, 725.76
+     - body, southwest
+     - 0.1092
+     - 0.4400
+     - 24.8%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 451.82, 846.72
+     - body, southwest
+     - 0.0975
+     - 0.4400
+     - 22.2%
+   * - VDD
+     - Metal1
+     - 0.44
+     - 991.42, 366.66
+     - body, southwest
+     - 0.0952
+     - 0.4400
+     - 21.6%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 456.38, 642.60
+     - body, southwest
+     - 0.0924
+     - 0.4400
+     - 21.0%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 451.82, 665.28
+     - body, southwest
+     - 0.0902
      - 0.4400
      - 20.5%
    * - VSS
      - Metal1
      - 0.44
-     - 525.64, 665.28
+     - 537.66, 733.32
      - body, southwest
-     - 0.0820
+     - 0.0870
      - 0.4400
-     - 18.6%
+     - 19.8%
    * - VSS
      - Metal1
      - 0.44
-     - 529.98, 748.44
+     - 603.29, 756.00
      - body, southwest
-     - 0.0799
+     - 0.0867
      - 0.4400
-     - 18.2%
+     - 19.7%
    * - VDD
      - Metal1
      - 0.44
-     - 478.62, 449.82
+     - 468.54, 449.82
      - body, southwest
-     - 0.0794
+     - 0.0857
+     - 0.4400
+     - 19.5%
+   * - VDD
+     - Metal1
+     - 0.44
+     - 995.47, 1228.50
+     - body, south of u_comb_mem0
+     - 0.0844
+     - 0.4400
+     - 19.2%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 474.30, 831.60
+     - body, southwest
+     - 0.0843
+     - 0.4400
+     - 19.2%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 481.03, 657.72
+     - body, southwest
+     - 0.0843
+     - 0.4400
+     - 19.2%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 453.05, 824.04
+     - body, southwest
+     - 0.0827
+     - 0.4400
+     - 18.8%
+   * - VDD
+     - Metal1
+     - 0.44
+     - 999.42, 1122.66
+     - body, west
+     - 0.0811
+     - 0.4400
+     - 18.4%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 449.29, 808.92
+     - body, southwest
+     - 0.0806
+     - 0.4400
+     - 18.3%
+   * - VSS
+     - Metal1
+     - 0.44
+     - 542.46, 778.68
+     - body, southwest
+     - 0.0790
      - 0.4400
      - 18.0%
    * - VSS
      - Metal1
      - 0.44
-     - 466.22, 808.92
+     - 602.30, 756.00
      - body, southwest
-     - 0.0771
+     - 0.0788
      - 0.4400
-     - 17.5%
+     - 17.9%
    * - VSS
      - Metal1
      - 0.44
-     - 979.01, 362.88
-     - body, west of u_line_mem0
-     - 0.0746
-     - 0.4400
-     - 17.0%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 456.06, 710.64
+     - 603.88, 793.80
      - body, southwest
-     - 0.0745
+     - 0.0786
      - 0.4400
-     - 16.9%
-   * - VSS
+     - 17.9%
+   * - VDD
      - Metal1
      - 0.44
-     - 983.25, 378.00
-     - body, west of u_line_mem0
-     - 0.0739
-     - 0.4400
-     - 16.8%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 451.57, 725.76
+     - 464.19, 502.74
      - body, southwest
-     - 0.0734
+     - 0.0777
      - 0.4400
-     - 16.7%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 1801.61, 801.36
-     - body, south of u_line_mem3
-     - 0.0713
-     - 0.4400
-     - 16.2%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 451.80, 461.16
-     - body, southwest
-     - 0.0709
-     - 0.4400
-     - 16.1%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 458.46, 582.12
-     - body, southwest
-     - 0.0704
-     - 0.4400
-     - 16.0%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 752.96, 1285.20
-     - body, west
-     - 0.0692
-     - 0.4400
-     - 15.7%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 464.70, 740.88
-     - body, southwest
-     - 0.0691
-     - 0.4400
-     - 15.7%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 527.56, 816.48
-     - body, southwest
-     - 0.0674
-     - 0.4400
-     - 15.3%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 994.13, 876.96
-     - body, west of u_line_mem2
-     - 0.0673
-     - 0.4400
-     - 15.3%
-   * - VSS
-     - Metal1
-     - 0.44
-     - 533.34, 771.12
-     - body, southwest
-     - 0.0673
-     - 0.4400
-     - 15.3%
+     - 17.7%
 
 .. list-table:: Worst grid vias (``ir/*.current.csv``, ``6_final.def``)
    :header-rows: 1
@@ -733,63 +742,95 @@ current and share at 1.25 x.
      - 10
      - 333.00, 463.08
      - west ring by u_pad_w01_iovdd
-     - 4.4512
+     - 4.6487
      - 100.0000
-     - 4.5%
-   * - VSS
+     - 4.6%
+   * - VDD
      - TopVia2
      - 10
-     - 349.00, 678.88
-     - west ring by u_pad_w04_adc_data0
-     - 3.5425
+     - 2482.68, 765.48
+     - east ring by u_pad_e04_ul_data0
+     - 4.0513
      - 100.0000
-     - 3.5%
+     - 4.1%
+   * - VDD
+     - TopVia1
+     - 18
+     - 2426.80, 1300.74
+     - over u_comb_mem1
+     - 0.9919
+     - 25.2000
+     - 3.9%
+   * - VDD
+     - TopVia2
+     - 10
+     - 2482.68, 841.08
+     - east ring by u_pad_e05_ul_data1
+     - 3.8712
+     - 100.0000
+     - 3.9%
    * - VDD
      - TopVia2
      - 10
      - 333.00, 1067.88
      - west ring by u_pad_w09_adc_data5
-     - 3.4050
+     - 3.8638
+     - 100.0000
+     - 3.9%
+   * - VSS
+     - TopVia2
+     - 10
+     - 349.00, 678.88
+     - west ring by u_pad_w04_adc_data0
+     - 3.8112
+     - 100.0000
+     - 3.8%
+   * - VDD
+     - TopVia1
+     - 18
+     - 2426.80, 1270.74
+     - over u_comb_mem1
+     - 0.8713
+     - 25.2000
+     - 3.5%
+   * - VDD
+     - TopVia2
+     - 10
+     - 2482.68, 1370.28
+     - east ring by u_pad_e11_ul_data5
+     - 3.3737
      - 100.0000
      - 3.4%
    * - VDD
      - TopVia2
      - 10
-     - 2446.68, 765.48
-     - east ring by u_pad_e04_ul_data0
-     - 3.3037
+     - 2482.68, 1748.28
+     - east ring by u_pad_e16_dl_data0
+     - 3.3713
+     - 100.0000
+     - 3.4%
+   * - VDD
+     - TopVia2
+     - 10
+     - 2482.68, 1219.08
+     - east ring by u_pad_e10_ul_data4
+     - 3.2563
      - 100.0000
      - 3.3%
    * - VDD
      - TopVia2
      - 10
-     - 2446.68, 841.08
-     - east ring by u_pad_e05_ul_data1
-     - 3.1825
+     - 2482.68, 1294.68
+     - east ring by u_pad_e10_ul_data4
+     - 3.2262
      - 100.0000
      - 3.2%
-   * - VDD
-     - TopVia2
-     - 10
-     - 2446.68, 1748.28
-     - east ring by u_pad_e16_dl_data0
-     - 3.1612
-     - 100.0000
-     - 3.2%
-   * - VDD
-     - TopVia2
-     - 10
-     - 2446.68, 1370.28
-     - east ring by u_pad_e11_ul_data5
-     - 2.9964
-     - 100.0000
-     - 3.0%
    * - VDD
      - TopVia1
      - 18
-     - 2351.20, 1300.74
-     - over u_comb_mem1
-     - 0.7455
+     - 2426.80, 862.50
+     - over u_line_mem3
+     - 0.7675
      - 25.2000
      - 3.0%
    * - VDD
@@ -797,97 +838,65 @@ current and share at 1.25 x.
      - 10
      - 333.00, 387.48
      - west ring by u_pad_w00_iovss
-     - 2.8675
+     - 3.0013
      - 100.0000
-     - 2.9%
+     - 3.0%
    * - VDD
      - TopVia2
      - 6
-     - 385.60, 463.08
-     - body, southwest
-     - 1.7113
+     - 2426.80, 765.48
+     - body, north of u_line_mem1
+     - 1.7913
      - 60.0000
-     - 2.9%
-   * - VDD
-     - TopVia2
-     - 10
-     - 2446.68, 1219.08
-     - east ring by u_pad_e10_ul_data4
-     - 2.8293
-     - 100.0000
-     - 2.8%
-   * - VDD
-     - TopVia2
-     - 10
-     - 2446.68, 1294.68
-     - east ring by u_pad_e10_ul_data4
-     - 2.8087
-     - 100.0000
-     - 2.8%
-   * - VDD
-     - TopVia2
-     - 10
-     - 333.00, 2050.68
-     - west ring by u_pad_w21_adc_data15
-     - 2.6850
-     - 100.0000
-     - 2.7%
-   * - VSS
-     - TopVia2
-     - 10
-     - 349.00, 754.48
-     - west ring by u_pad_w05_adc_data1
-     - 2.6688
-     - 100.0000
-     - 2.7%
-   * - VSS
-     - TopVia2
-     - 25
-     - 349.00, 351.88
-     - west ring by u_pad_w00_iovss
-     - 6.6513
-     - 250.0000
-     - 2.7%
-   * - VDD
-     - TopVia1
-     - 18
-     - 2351.20, 1270.74
-     - over u_comb_mem1
-     - 0.6591
-     - 25.2000
-     - 2.6%
+     - 3.0%
    * - VDD
      - TopVia2
      - 10
      - 333.00, 1143.48
      - west ring by u_pad_w10_adc_data6
-     - 2.6100
+     - 2.9612
      - 100.0000
-     - 2.6%
-   * - VDD
+     - 3.0%
+   * - VSS
      - TopVia2
-     - 6
-     - 2351.20, 765.48
-     - body, north of u_line_mem1
-     - 1.4350
-     - 60.0000
-     - 2.4%
-   * - VDD
-     - TopVia1
-     - 18
-     - 2351.20, 862.50
-     - over u_line_mem3
-     - 0.5904
-     - 25.2000
-     - 2.3%
+     - 10
+     - 349.00, 754.48
+     - west ring by u_pad_w05_adc_data1
+     - 2.9450
+     - 100.0000
+     - 2.9%
    * - VDD
      - TopVia2
      - 10
-     - 333.00, 2277.48
-     - west ring by u_pad_w23_vss
-     - 2.3213
+     - 333.00, 2050.68
+     - west ring by u_pad_w21_adc_data15
+     - 2.9387
      - 100.0000
-     - 2.3%
+     - 2.9%
+   * - VDD
+     - TopVia2
+     - 10
+     - 2482.68, 1823.88
+     - east ring by u_pad_e16_dl_data0
+     - 2.8629
+     - 100.0000
+     - 2.9%
+   * - VSS
+     - TopVia2
+     - 25
+     - 349.00, 351.88
+     - west ring by u_pad_w00_iovss
+     - 7.0942
+     - 250.0000
+     - 2.8%
+   * - VDD
+     - TopVia2
+     - 6
+     - 2426.80, 841.08
+     - body, south of u_line_mem3
+     - 1.6975
+     - 60.0000
+     - 2.8%
 
 The worst wires are the Metal1 rails of the first rows at the core's south edge west of
 ``u_line_mem0``, and rails in the southwest of the body, where the drop is also highest. The worst
@@ -918,110 +927,110 @@ stretch, all at 1.25 x.
      - share
    * - u_pad_e02_vss
      - east
-     - 13.88
+     - 15.58
      - 5
      - TopMetal2
-     - 10.98
-     - TopMetal1 10.00 um at 2430.7, 360.3
-     - 2.2%
+     - 12.27
+     - TopMetal1 10.00 um at 2466.7, 360.3
+     - 2.5%
    * - u_pad_e03_vdd
      - east
-     - 12.95
+     - 15.14
      - 4
      - TopMetal2
-     - 10.46
-     - TopMetal2 5.00 um at 2442.6, 765.5
-     - 4.1%
+     - 12.22
+     - TopMetal2 5.00 um at 2482.6, 765.5
+     - 2.9%
    * - u_pad_e14_vdd
      - east
-     - 15.73
+     - 18.09
      - 4
      - TopMetal2
-     - 7.60
-     - TopMetal2 5.00 um at 2442.6, 1748.3
-     - 4.0%
+     - 8.75
+     - TopMetal2 5.00 um at 2482.6, 1748.3
+     - 2.5%
    * - u_pad_e15_vss
      - east
-     - 16.91
+     - 18.76
      - 5
      - TopMetal2
-     - 10.15
-     - TopMetal2 5.00 um at 2421.9, 1586.1
-     - 2.5%
+     - 11.08
+     - TopMetal2 5.00 um at 2464.0, 1586.1
+     - 2.0%
    * - u_pad_s02_vss
      - south
-     - 1.19
+     - 1.28
      - 0
      - none
      - 0.00
-     - TopMetal2 10.00 um at 1052.5, 351.9
+     - TopMetal1 6.00 um at 676.0, 350.9
      - 0.4%
    * - u_pad_s03_vdd
      - south
-     - 1.75
+     - 1.84
      - 0
      - none
      - 0.00
      - TopMetal2 10.00 um at 1068.0, 335.9
-     - 0.4%
+     - 0.3%
    * - u_pad_s06_vdd
      - south
-     - 1.12
+     - 1.28
      - 0
      - none
      - 0.00
      - TopMetal2 10.00 um at 1745.7, 335.9
-     - 0.7%
+     - 0.8%
    * - u_pad_s07_vss
      - south
-     - 0.82
+     - 0.91
      - 0
      - none
      - 0.00
-     - TopMetal2 10.00 um at 1731.7, 351.9
-     - 0.8%
+     - TopMetal2 10.00 um at 2111.7, 351.9
+     - 0.7%
    * - u_pad_w02_vss
      - west
-     - 19.48
+     - 21.73
      - 5
      - TopMetal2
-     - 13.09
-     - TopMetal1 10.00 um at 349.0, 358.3
-     - 4.4%
+     - 14.26
+     - TopMetal2 5.00 um at 354.0, 678.9
+     - 4.8%
    * - u_pad_w03_vdd
      - west
-     - 18.05
+     - 19.52
      - 4
      - TopMetal2
-     - 13.12
+     - 13.90
      - TopMetal2 5.00 um at 338.0, 463.1
-     - 5.6%
+     - 5.8%
    * - u_pad_w22_vdd
      - west
-     - 17.51
+     - 19.24
      - 4
      - TopMetal2
-     - 10.75
+     - 11.77
      - TopMetal2 5.00 um at 338.0, 2050.7
-     - 3.4%
+     - 3.7%
    * - u_pad_w23_vss
      - west
-     - 14.83
+     - 16.84
      - 4
      - TopMetal2
-     - 8.56
+     - 9.70
      - TopMetal2 5.00 um at 354.0, 2190.9
-     - 2.4%
+     - 2.8%
 
 The south pads have no stub, so their current runs along the pad ring's rails to the corners and
-the first stubs of the west and east edges. They deliver 0.65 to 1.40 mA at the workload's power,
-against 10.4 to 15.6 mA for each west or east pad, and the die is in effect fed from eight of its
+the first stubs of the west and east edges. They deliver 0.73 to 1.47 mA at the workload's power,
+against 12.1 to 17.4 mA for each west or east pad, and the die is in effect fed from eight of its
 twelve core supply pads. The drop and the currents above include this.
 
 North arm joint
 ~~~~~~~~~~~~~~~
 
-The joint is taken as the line along the analog block's south edge (y = 1795.50 um), from the west
+The joint is taken as the line along the analog block's south edge (y = 1853.34 um), from the west
 pad ring to the east one. Every wire of the solved grid that crosses it is listed in
 ``em_joint.csv``. The table sums them by kind at 1.25 x.
 
@@ -1039,91 +1048,84 @@ pad ring to the east one. Every wire of the solved grid that crosses it is liste
      - core ring, west side
      - TopMetal1
      - 1
-     - 0.96
+     - 0.94
      - TopMetal1 10.00 um at x 333.0
      - 0.6%
    * - VDD
      - straps
      - TopMetal1
-     - 24
-     - 6.38
+     - 23
+     - 6.85
      - TopMetal1 6.00 um at x 385.6
-     - 0.6%
+     - 1.0%
    * - VDD
      - core ring and stubs, east
      - TopMetal1
-     - 1
-     - 1.35
-     - TopMetal1 10.00 um at x 2446.7
-     - 0.9%
+     - 2
+     - 5.39
+     - TopMetal1 18.00 um at x 2527.0
+     - 1.6%
    * - VDD
      - pad ring, west
      - Metal3 Metal4 Metal5 TopMetal1
      - -
-     - 3.32
+     - 3.83
      - -
      - -
    * - VDD
      - memory and cell pins
      - Metal4
      - -
-     - 2.36
+     - 1.89
      - -
      - -
    * - VDD
      - pad ring, east
-     - Metal3 Metal4 Metal5 TopMetal1
+     - Metal3 Metal4 Metal5
      - -
-     - 4.66
+     - 0.90
      - -
      - -
    * - VSS
      - core ring, west side
      - TopMetal1
-     - 1
-     - 0.62
-     - TopMetal1 10.00 um at x 349.0
-     - 0.4%
+     - 2
+     - 4.67
+     - TopMetal1 18.00 um at x 309.0
+     - 1.4%
    * - VSS
      - straps
-     - TopMetal1
-     - 24
-     - 5.39
-     - TopMetal1 6.00 um at x 373.6
-     - 0.6%
+     - Metal4 TopMetal1
+     - 103
+     - 8.52
+     - TopMetal1 6.00 um at x 449.2
+     - 0.8%
    * - VSS
      - core ring and stubs, east
-     - TopMetal1 TopMetal2
-     - 3
-     - 5.73
-     - TopMetal1 18.00 um at x 2471.0
-     - 1.8%
+     - TopMetal1
+     - 1
+     - 0.16
+     - TopMetal1 10.00 um at x 2466.7
+     - 0.1%
    * - VSS
      - pad ring, west
-     - Metal3 Metal4 Metal5 TopMetal1
+     - Metal3 Metal4 Metal5
      - -
-     - 2.38
-     - -
-     - -
-   * - VSS
-     - memory and cell pins
-     - Metal4
-     - -
-     - 2.10
+     - 0.82
      - -
      - -
    * - VSS
      - pad ring, east
-     - Metal3 Metal4 Metal5
+     - Metal3 Metal4 Metal5 TopMetal1
      - -
-     - 0.84
+     - 4.79
      - -
      - -
 
-The arm is fed across the joint on the 24 TopMetal1 straps and the TopMetal1 side of the ring, each
-at under 1% of its limit, and along the TopMetal2 straps and the ring from the west pads. The
-Metal4 current counted under memory pins is that of ``u_line_mem4`` and ``u_line_mem5``, whose
-supply pins cross the line.
+The arm is fed across the joint on 23 TopMetal1 straps of each rail and the TopMetal1 sides of the
+ring, each at 1.6% of its limit or less, and along the TopMetal2 straps and the ring from the west
+pads. VSS also crosses on 80 Metal4 pieces of the grid, at 0.6% or less. The Metal4 current counted
+under memory and cell pins is that of the supply pins that cross the line.
 
 Layers at the pad connections and the joint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1143,28 +1145,28 @@ pin channels is the landing of the cell rails' via stacks alone.
      - shapes
      - longest (um)
    * - VDD
-     - 1028.2 to 1713.7, 748.2 to 850.5
-     - 889
-     - 1.27%
-     - 351
+     - 1064.2 to 1749.7, 748.2 to 850.5
+     - 973
+     - 1.39%
+     - 390
      - 5.62
    * - VSS
-     - 1028.2 to 1713.7, 748.2 to 850.5
+     - 1064.2 to 1749.7, 748.2 to 850.5
      - 889
      - 1.27%
      - 351
      - 5.62
    * - VDD
-     - 1733.8 to 2419.2, 748.2 to 850.5
+     - 1769.8 to 2455.2, 748.2 to 850.5
      - 889
      - 1.27%
      - 351
      - 5.62
    * - VSS
-     - 1733.8 to 2419.2, 748.2 to 850.5
-     - 950
-     - 1.36%
-     - 390
+     - 1769.8 to 2455.2, 748.2 to 850.5
+     - 889
+     - 1.27%
+     - 351
      - 5.62
    * - VDD
      - 420.0 to 1105.5, 1931.4 to 2033.6
@@ -1194,9 +1196,9 @@ pin channels is the landing of the cell rails' via stacks alone.
 What the figures leave out
 --------------------------
 
-- The drop and the currents are solved at the typical corner and at the average power of the whole
-  workload run, as the sign-off configuration sets no window. The line window's and the BIST run's
-  figures above are scaled estimates.
+- The drop and the currents are solved at the typical corner and at the power of the workload's
+  line window, which the sign-off configuration names. The BIST run's figures above are scaled
+  estimates.
 - The analysis is static. Current peaks within a cycle, and the drop they cause, are not computed.
 - The pads' own current is left out of the rails, and the metal inside the pad cells and the pad
   ring's rails is the kit's, so its current is counted but not held to a limit.

@@ -216,3 +216,13 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      - 0.958 (global route)
      - Release run of closure round two
+   * - trial: ECO sessions on global-route estimates with the fitted layer RC, release layout of
+       ``b987142`` before its ECO
+     - ECO repair, no detailed route
+     - -2.293 (extracted), -2.276 (estimate)
+     - -101.67
+     - +0.067 (estimate, hold session)
+     -
+     -
+     -
+     - Layer RC and the ECO's estimates
