@@ -211,8 +211,9 @@ The current that the grid can deliver to the bars was worked out as follows.
    The block's current enters through the TopVia2 arrays on its bars.
 3. The block's drop and the current in every grid wire and via scale with the block's current, and
    they add to the core's own. The core's figures come from the sign-off run of the release
-   layout on the 2.78 mm die. Its worst drop on each rail, and its largest share of the DC limit
-   on each layer, are taken to fall where the block's do, which gives a lower bound.
+   layout of commit ``b987142`` (run record "Release run of closure round two"). Its worst drop
+   on each rail, and its largest share of the DC limit on each layer, are taken to fall where the
+   block's do, which gives a lower bound.
 4. The allowed current is the smaller of the room left under 19.2 mV divided by the block's drop
    per ampere, and, over every grid wire and via, the room left under 40% divided by the block's
    share per ampere.
@@ -227,11 +228,11 @@ The current that the grid can deliver to the bars was worked out as follows.
      - 26.70 mV
      - 22.10 mV
    * - core's worst drop, release run
-     - 4.81 mV
-     - 3.86 mV
+     - 5.85 mV
+     - 3.89 mV
    * - current within the drop limit
-     - 53.9 mA
-     - 69.4 mA
+     - 50.0 mA
+     - 69.3 mA
    * - worst TopMetal2 strap for 100 mA
      - 16.2 mA, 20.3% of 80 mA
      - 14.6 mA, 18.2% of 80 mA
@@ -242,15 +243,15 @@ The current that the grid can deliver to the bars was worked out as follows.
      - Metal1 rail at the block's southwest corner, 33.4%
      - Metal1 rail at the block's southwest corner, 24.1%
    * - core's largest Metal1 share, release run
-     - 17.5%
-     - 18.2%
+     - 21.1%
+     - 19.9%
    * - current within the EM limit
-     - 67.4 mA
-     - 90.2 mA
+     - 56.6 mA
+     - 83.4 mA
 
-The block may draw at most 53.9 mA on each supply at the die's peak workload, a limit set by the
-drop on VDD. The figure is an estimate, because the core's drop and currents come from the earlier
-die and are placed at their worst. The drop along the block's own bars is not included and is the
+The block may draw at most 50.0 mA on each supply at the die's peak workload, a limit set by the
+drop on VDD. The figure is an estimate, because the core's drop and currents are placed at their
+worst, where the block's are. The drop along the block's own bars is not included and is the
 analog team's to hold. A bar's DC limit is 120 mA (8 um at 15 mA/um).
 
 Timing
@@ -300,10 +301,9 @@ for the checks and over the load (0.001 to 0.1 pF) for the outputs.
 At every corner ``clk`` has 6 fF and a maximum transition of 0.5 ns, ``bias_en`` 4 fF and 1.0 ns,
 and each output a maximum load of 0.1 pF.
 
-On the release layout of the 2.78 mm die, with extracted parasitics and the block 360 x 620 um at
-(2059.68, 1795.5), the block's pins had the following slack in functional mode. ``temp_valid``
-drove 0.03 pF, and the clock reached ``clk`` with a transition of 0.31 ns (slow) and 0.15 ns
-(fast).
+On the release layout of commit ``9522f0e`` (run record "Release run of closure round three"),
+with extracted parasitics and the block in its corner, the block's pins had the following slack
+in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -314,15 +314,15 @@ drove 0.03 pF, and the clock reached ``clk`` with a transition of 0.31 ns (slow)
      - setup, fast (ns)
      - hold, fast (ns)
    * - register to ``bias_en``
-     - 7.23
-     - 1.49
-     - 8.68
-     - 0.54
+     - 7.24
+     - 1.59
+     - 8.69
+     - 0.60
    * - ``temp_code``, ``temp_valid`` to registers
-     - 6.49
-     - 0.77
-     - 8.34
-     - 0.30
+     - 6.59
+     - 0.86
+     - 8.41
+     - 0.34
 
 A block whose clock-to-output is shorter than the Liberty's by more than the output hold slack
 fails hold at the fast corner until the die is repaired again.

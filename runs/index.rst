@@ -226,3 +226,12 @@ judged. Area is standard-cell area.
      -
      -
      - Layer RC and the ECO's estimates
+   * - release run of closure round three (``make signoff`` at commit ``9522f0e``)
+     - sign-off run on the filled stream
+     - -1.006 (sign-off, func, slow)
+     - -16.95
+     - +0.100 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     - 0.961 (global route), 1.059 (final)
+     - Release run of closure round three
