@@ -39,7 +39,7 @@ constraints and exceptions, and hold at every corner and in both modes. Of the p
 four-state reset, scan flush, memory BIST on the final netlist, EM, signal layers, clock trunk and
 TopMetal2 spacing pass, and the floorplan check fails on utilization.
 
-Closed in this round, each at the cause that the earlier release run's reports show (run records
+Improved in this round, each at the cause that the earlier release run's reports show (run records
 "Layer RC and the ECO's estimates" and the release run's):
 
 - the global route's estimate: the platform's layer table gave Metal5 less than half its extracted
@@ -80,8 +80,8 @@ ran on the latest release layout and read back every view (all 11, `views/readba
 build). The closure trial is the layout of the integration notes' pad table (the die and pads have
 not changed since).
 
-`make ci` passed on a clean checkout of commit `5aae93d` (6 passed, 0 failed); the later commits
-change the ECO script, the power report's comparison and the documents.
+`make ci` passed on a clean checkout of commit `743f229` (6 passed, 0 failed, 22 minutes); the
+commit after it changes only this file.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
