@@ -103,6 +103,20 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
+# The nets that a session creates or moves take the placement estimate until the die is routed
+# again. On the trial of commit 195e1ea the routed die extracted 1.23 to 1.30 times the placement
+# estimate on nets of 50 fF and more (scripts/fit_wire_estimate.py on the estimate and the
+# extraction of the same layout; 1.03 on short nets), and sign-off reads the capacitance times 1.12
+# at the slow corner. A buffer that the setup session added on the comb's phase select (an
+# sg13g2_buf_1 on 127 fF estimated) then drove 161 fF at the slow corner, and the session's
+# +0.298 ns became -0.435 ns. The estimate per unit length, the platform's 0.173 fF/um for signal
+# and 0.145 fF/um for clock wires, is scaled by 1.25 and by the corner's capacitance scale.
+foreach corner $::env(CORNERS) {
+  set scale [expr { 1.25 * [dict get $capacitance_scale $corner] }]
+  set_wire_rc -signal -corner $corner -resistance 2.07259E-03 -capacitance [expr { 1.73072E-04 * $scale }]
+  set_wire_rc -clock -corner $corner -resistance 2.48603E-03 -capacitance [expr { 1.44812E-04 * $scale }]
+}
+
 # Layout edits come before the estimate, which would otherwise hold them as stale nets (EST-0104).
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
