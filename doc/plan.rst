@@ -991,11 +991,16 @@ and the forwarded ``ul_clk``) take the slow corner's latency at the fast one.
 
 Each session extracts the layout as sign-off does and repairs on that extraction, read with the
 sign-off command's scale of the kit's nominal rules (capacitance times 1.12 at the slow corner and
-0.88 at the fast one). Nets that a
-repair creates or moves have no wires of their own, so they take the placement estimate: the
-estimate is made for every net first, the extraction then replaces it wherever wires exist, and
-each session removes the wires of the nets at its new and moved cells before it hands the layout
-on. Estimating on the global route instead made the installed router re-route its incremental
+0.88 at the fast one). Nets that a repair creates or moves have no wires of their own, so they
+take the placement estimate: the estimate is made for every net first, the extraction then
+replaces it wherever wires exist, and each session removes the wires of the nets at its new and
+moved cells before it hands the layout on. The estimate per unit length is the platform's times
+1.25 and times the corner's capacitance scale. On a routed layout the nets of 50 fF and more
+extract 1.23 to 1.30 times their placement estimate (``scripts/fit_wire_estimate.py``), and with
+the plain estimate a fanout buffer that the setup session added on the comb's phase select drove
+161 fF where it had seen 127 fF, which turned the session's +0.298 ns into -0.435 ns at sign-off.
+Two rounds run by default, so that the second repairs on the extraction of the die as the first
+routed it. Estimating on the global route instead made the installed router re-route its incremental
 nets move by move, and its maze search aborted (``GRT-0183``, a heap underflow, and ``GRT-0116``)
 in three sessions of the release run of closure round three. Each session routes its changed nets
 globally once at its end, and every other net keeps the guides of the route stage. The die is then
