@@ -938,9 +938,14 @@ workload's own power the limits are 2% / 1.25 = 1.6% and 50% / 1.25 = 40%, and t
 at that power. The derated EM limit follows from the 125 °C junction temperature over a 15-year
 life. The peak workload is every lane mixing full-scale noise on every element while a line fills
 and the previous one drains. The ring reaches the pad ring through TopMetal2 stubs on the west and
-east edges only, so the two south pairs feed the core through the pad ring's own rails and carry
-about a tenth of a west or east pad's current (power-integrity results); joining them to the ring
-is open. On the earlier release run's layout the static drop at the workload's power was 0.40% on
+east edges, where the ring's sides are TopMetal1. The pad cells' rails stop 2 um short of their
+inner edge, so the grid generator joins a pad with a TopMetal2 bar over the cell, and on the south
+edge, where the ring's side is TopMetal2 as well, it cuts that bar short of the ring and drops it.
+Each south pad therefore gets bars of its own (``flow/pdn.tcl``): a VSS pad a 20 um TopMetal1 bar
+from its rail, under the VDD ring, to the VSS ring, and a VDD pad a TopMetal2 bar from its
+TopMetal2 pin onto a TopMetal1 bar under the VDD ring. Without them the two south pairs fed the
+core through the pad ring's own rails and carried about a tenth of a west or east pad's current.
+On the earlier release run's layout the static drop at the workload's power was 0.40% on
 VDD and 0.32% on VSS, and the worst grid wire
 carried 18.2% of its DC limit (a VSS Metal1 rail at 981.6 um, 362.9 um) and the worst via 3.6% (a
 VDD TopVia2 at the west pads), so the grid needs no widening at the pads or at the joint for these
