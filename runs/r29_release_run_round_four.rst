@@ -123,5 +123,7 @@ The final layout holds 1,843 delay cells (7,033 in the release run of closure ro
 the cell area fell from 1.059 to 0.972 mm2.
 
 ``make views`` ran afterwards on this run's outputs and read back all 11 views (the netlist with
-its SPEF and SDC times to -0.653 ns at the slow corner, as sign-off). ``make power-integrity`` was
-not run on this layout, and its tables remain those of the layout of ``b987142``.
+its SPEF and SDC times to -0.653 ns at the slow corner, as sign-off). ``make power-integrity`` ran
+on this layout after the run (activity of every bench run on the final netlist, then the power,
+drop and EM tables): power 75.11 mW in the workload's line window, 98.69 mW in the first BIST run,
+worst grid wire 21.7% and worst via 3.5% of the DC limit at the workload's power, EM PASS.

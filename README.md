@@ -80,11 +80,10 @@ on the extraction"; slack, electrical and clocks only) it gave setup -0.435 ns a
 5 slew and 8 capacitance pins at the slow corner, none at typical. It has not yet run as a release
 run.
 
-The power-integrity results (drop maps, EM tables, power of every bench run on the final netlist)
-are from the release layout of commit `b987142` and were not run again on the latest layout. The
-latest run's own figures are in the table below: power 75.11 mW against 78.03 mW, static drop
-0.47% and 0.31% against 0.49% and 0.32%, and the worst grid wire at 21.7% of its limit against
-21.2%.
+The power-integrity results (drop maps, EM tables, power of every bench run on the final netlist,
+`make power-integrity`) are from the latest release layout (commit `46a88fd`): 75.11 mW in the
+workload's line window and 98.69 mW in the first memory BIST run, static drop 0.47% on VDD and
+0.31% on VSS, worst grid wire 21.7% and worst via 3.5% of the DC limit at the workload's power.
 
 `make views` ran on the latest release layout and read back every view (all 11, `views/readback.txt`
 in the build; the netlist with its SPEF and SDC times to -0.653 ns at the slow corner, as
