@@ -264,3 +264,12 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      -
      - ECO on the extraction
+   * - release run of closure round five (``make signoff`` at commit ``5e0ae3b``)
+     - sign-off run on the filled stream
+     - -0.276 (sign-off, func, slow)
+     - -0.36
+     - +0.109 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     - 0.961 (global route), 0.975 (final)
+     - Release run of closure round five

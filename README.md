@@ -11,7 +11,7 @@ configuration arrives in CRC-8 packets on a nibble-wide downlink. The core runs 
 
 ![routed die](doc/nerine_routed.png)
 
-The picture shows the final layout of the latest release run (2816 x 2780 um, commit `46a88fd`,
+The picture shows the final layout of the latest release run (2816 x 2780 um, commit `5e0ae3b`,
 drawn by `make layout-picture`): the two blocks of four line memories facing their pin channels
 (southeast and northwest), the two comb memories side by side above the southeast block, the
 analog block filling the northeast corner and the logic in the L around them.
@@ -29,69 +29,60 @@ antenna repair, fill and the stream with seal ring and the analog corner's abstr
 signoff` rebuilds it from a clean checkout and runs the sign-off command and the project's
 scripts; `make views` writes the hand-off views and reads each back.
 
-The latest release run (run record "Release run of closure round four") is `make signoff` with
-the committed settings of commit `46a88fd`, nothing widened on the command line. Every stage ran,
-from synthesis to the stream. It ended `SIGNOFF FAIL` (not signed off) with 24 checks passed,
-among them bench, coverage, mutants, gate-level simulation (22 of 22), equivalence, crossings,
-grid, placement, antennas, IR, power, DRC, LVS, constraints and exceptions, and hold at every
-corner and in both modes. The one failed check, clocks, failed on its pending row alone: every
-clock slew and port skew item passed, and the row has been removed since. Slack, electrical and
-routing were open. Of the project's scripts, four-state reset, scan flush, memory BIST on the
-final netlist, EM, signal layers, clock trunk and TopMetal2 spacing pass, and the floorplan check
-fails on utilization.
+The latest release run (run record "Release run of closure round five") is `make signoff` on a
+clean checkout of commit `5e0ae3b` with the committed settings, nothing widened on the command
+line. Every stage ran, from synthesis to the stream. It ended `SIGNOFF OPEN` (not signed off)
+with 26 checks passed, among them bench, coverage, mutants, gate-level simulation (22 of 22),
+equivalence, crossings, clocks, grid, placement, antennas, IR, power, DRC, LVS, constraints and
+exceptions, and hold at every corner and in both modes. Slack, electrical and routing are open,
+each with its row in `signoff/pending`. Of the project's scripts, four-state reset, scan flush,
+memory BIST on the final netlist, EM, signal layers, clock trunk and TopMetal2 spacing pass, and
+the floorplan check fails on utilization.
 
-Improved in this round, each at the cause that the earlier release run's reports show (run records
-"ECO on the extraction" and the release run's):
+Improved in this round, each at the cause that the earlier runs' reports show (run records "ECO
+on the extraction" and "Release run of closure round five"):
 
-- the post-route ECO repairs on the extraction, with placement estimates for the nets that it
-  creates or moves, so no session depends on the router's incremental maze search, which had
-  aborted in three sessions; setup went from -1.006 ns (36 endpoints) to -0.653 ns (14);
-- clock slew at typical from 193.7 ps to 112.4 ps, with the clock drivers over 150 ps at their
-  sinks made `sg13g2_buf_16`, and shift port skew from 1.39 ns to 1.16 ns, with buffers on the
-  clock branch of the one early register; the clocks check passes;
-- the `test_mode` net, constant in both modes and so passed over by the repair, is buffered (its
-  pad's core pin was 1.85 ns);
-- the shift-mode hold margin of 0.15 ns instead of 0.2 ns leaves 1,843 delay cells on the final
-  layout instead of 7,033, and utilization went from 60.5% to 55.6%;
-- two surviving mutants are now caught (`test=overflow` and `test=bist_length`), and mutants stand
-  at 96.7% and 95%.
+- the post-route ECO reads the extraction with the sign-off command's capacitance scale at each
+  corner, estimates the nets that it changes with a capacitance per unit length fitted to the
+  routed die (1.25 times the platform's, `scripts/fit_wire_estimate.py`), and runs two rounds;
+  setup went from -0.653 ns (14 endpoints) to -0.276 ns (3), slew and capacitance misses from
+  11 and 19 at the slow corner and 4 at typical to 3 and 3 at the slow corner alone;
+- the south core supply pads are joined to the core ring by bars of their own (the grid
+  generator had cut its stubs short of the ring's TopMetal2 sides and dropped them); they now
+  deliver 5.6 to 8.8 mA each instead of 0.7 to 1.4 mA, and the static drop fell from 0.47% to
+  0.38% on VDD and from 0.31% to 0.25% on VSS.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with its figure, cause and attempts in `signoff/pending`:
 
-- setup -0.653 ns (func, slow, 14 endpoints, 2.86 ns in all), on the comb's phase register into
-  its current-word register and the lane 0 NCO phase into its cosine; the ECO timed the kit's
-  nominal extraction, while sign-off reads its capacitance times 1.12 at the slow corner (the same
-  layout reads +0.053 ns unscaled);
-- 11 slew and 19 capacitance pins over at the slow corner and 4 capacitance pins at typical, for
-  the same reason;
-- utilization on the final layout 55.6% against 52% +- 1: the die is the widest that the outline
-  goal allows, and the scan flops alone take 0.457 mm2 of the 0.927 mm2 that the band allows;
-- the south core supply pads are not joined to the core ring (see the power-integrity results);
+- setup -0.276 ns (func, slow, 3 endpoints, 0.363 ns in all), on the comb's word register into
+  its current-word register through gates on 89 to 189 fF, and -0.068 ns from a scan lockup
+  latch into the framer's scan input 1,020 um away; every ECO round routes the whole die again,
+  which moves the comb's long nets by up to 0.2 ns after the repair has seen them (a third round,
+  tried on the release run's route, is in its run record);
+- 3 slew pins (a comb memory's BIST address, 0.774 ns against 0.595 ns) and 3 capacitance pins
+  (up to 332 fF against 300 fF) at the slow corner, for the same reason;
+- utilization on the final layout 55.7% against 52% +- 1: the die is the widest that the outline
+  goal allows, and on the final layout the scan flops take 0.457 mm2 of the 0.927 mm2 that the
+  band allows;
 - two mutants survive within the sign-off bars (the mixer's `product_valid` and the framer's
   `read_done` left unreset); each loads, while its domain is still in reset, the reset value of a
   register that shares its reset, and feeds only registers in that reset, so no port shows the
-  difference in functional mode;
+  difference in functional mode (reasoned, not proven);
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
   TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
 
-Commit `195e1ea`, after the release run, reads the ECO's extraction with the sign-off command's
-capacitance scale at each corner. As a trial on the release run's detailed route (run record "ECO
-on the extraction"; slack, electrical and clocks only) it gave setup -0.435 ns at 5 endpoints and
-5 slew and 8 capacitance pins at the slow corner, none at typical. It has not yet run as a release
-run.
-
 The power-integrity results (drop maps, EM tables, power of every bench run on the final netlist,
-`make power-integrity`) are from the latest release layout (commit `46a88fd`): 75.11 mW in the
-workload's line window and 98.69 mW in the first memory BIST run, static drop 0.47% on VDD and
-0.31% on VSS, worst grid wire 21.7% and worst via 3.5% of the DC limit at the workload's power.
+`make power-integrity`) are from the latest release layout: 75.18 mW in the workload's line
+window, static drop 0.38% on VDD and 0.25% on VSS, worst grid wire 21.6% and worst via 3.6% of the
+DC limit at the workload's power.
 
 `make views` ran on the latest release layout and read back every view (all 11, `views/readback.txt`
-in the build; the netlist with its SPEF and SDC times to -0.653 ns at the slow corner, as
-sign-off). The closure trial is the layout of the integration notes' pad table (the die and pads
-have not changed since).
+in the build; the netlist with its SPEF and SDC times to -0.276 ns at the slow corner, as
+sign-off). The die and pads have not changed since the closure trial, whose layout gives the
+integration notes' pad table.
 
-`make ci` passed on a clean checkout of commit `6bdbd74` (6 passed, 0 failed, 23 minutes); the
-commits after it change only a run record and this file.
+`make ci` passed on a clean checkout of commit `5e0ae3b` (6 passed, 0 failed, 24 minutes); the
+commits after it change only documents, run records and the pending rows.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
@@ -100,31 +91,31 @@ outputs leave through a fixed delay (commit `3192e78`), and each line memory tak
 enable from its own one-hot bit (commit `74a6fe3`). Bench, coverage and the mutant bars were met
 again after the last of them.
 
-Figures below come from the latest release run (commit `46a88fd`) unless the row names another run.
+Figures below come from the latest release run (commit `5e0ae3b`) unless the row names another run.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | sign-off bench |
 | bench runs, coverage, mutants | all pass; 90% lines and branches; mutant bars | 16 of 16; 99.6% / 99.5%; 96.7% and 95% against 85% and 70% | sign-off run |
 | die outline | at most 7,830,000 um2 | 2816 x 2780 um, 7,828,480 um2 | `flow/config.mk` |
-| utilization of the free area, final layout | 52% +- 1 | 55.6% (0.972 mm2 of cells in 1.749 mm2; 0.961 mm2 at global route) | floorplan check |
+| utilization of the free area, final layout | 52% +- 1 | 55.7% (0.975 mm2 of cells in 1.749 mm2; 0.961 mm2 at global route) | floorplan check |
 | setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | -0.405 / -0.003 ns, 55,529 cells (fitted layer RC) | stage reports |
-| setup after routing, every mode and corner | no negative slack | -0.653 ns (func, slow, 14 endpoints); typical, fast and shift pass | sign-off slack |
-| hold, recovery, removal | no negative slack | pass at every corner in both modes (hold +0.082 ns worst) | sign-off slack |
-| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | pass at every corner (setup 1.09 ns, hold 0.57 ns worst) | sign-off slack |
-| slew, capacitance | Liberty's limits | 11 / 19 pins over (slow), 0 / 4 (typical), none (fast) | sign-off electrical |
-| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | 112.4 ps; 0.39 ns func, 1.16 ns shift | sign-off clocks |
+| setup after routing, every mode and corner | no negative slack | -0.276 ns (func, slow, 3 endpoints); typical, fast and shift pass | sign-off slack |
+| hold, recovery, removal | no negative slack | pass at every corner in both modes (hold +0.109 ns worst) | sign-off slack |
+| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | pass at every corner (setup 0.98 ns, hold 0.58 ns worst) | sign-off slack |
+| slew, capacitance | Liberty's limits | 3 / 3 pins over (slow, both modes), none at typical or fast | sign-off electrical |
+| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | 136.0 ps; 0.38 ns func, 1.16 ns shift | sign-off clocks |
 | crossings | every crossing synchronized as stated | pass | sign-off crossings |
 | antennas | none | pass | sign-off antenna |
 | LVS | clean | pass | sign-off LVS |
 | DRC with the main, extra and density rules | clean | pass | sign-off DRC |
-| static IR drop at the workload's power | 1.6% per rail | 0.47% VDD, 0.31% VSS | sign-off IR |
-| power on the peak workload (line window) | reported | 75.11 mW | sign-off power |
+| static IR drop at the workload's power | 1.6% per rail | 0.38% VDD, 0.25% VSS | sign-off IR |
+| power on the peak workload (line window) | reported | 75.18 mW | sign-off power |
 | timing exceptions | each with a written reason | 14 exceptions, 3,136 of 53,824 endpoints excepted | sign-off exceptions |
 | signal layers | Metal1 to Metal5 | none above Metal5 | `scripts/check_signal_layers.tcl` |
 | memory BIST on the final netlist | passes; a fault is found | March C- passes on both ports of 8 line memories and on 2 comb memories; a stuck read bit in `u_line_mem5` port B is found | `scripts/bist_netlist.sh` |
-| scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass (trunk 83.2% on Metal5 or TopMetal1) | project scripts |
-| supply EM at the workload's power | 40% of the DC limit | 21.7% worst wire, VDD Metal1 (27.1% of the limit at 1.25 x) | `scripts/em_check.py` |
+| scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass (8 chains of 907 and 908 bits) | project scripts |
+| supply EM at the workload's power | 40% of the DC limit | 21.6% worst wire, VDD Metal1 (27.0% of the limit at 1.25 x) | `scripts/em_check.py` |
 | hand-off views read back | every view read by a tool | all 11 | `scripts/views.sh` |
 
 ## Using it
