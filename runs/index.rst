@@ -273,3 +273,12 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      - 0.961 (global route), 0.975 (final)
      - Release run of closure round five
+   * - trial: a third ECO round on the routed database of ``5e0ae3b``
+     - final stage; sign-off slack, electrical and clocks only
+     - -0.183 (sign-off, func, slow)
+     - -0.33
+     - +0.116 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     -
+     - Release run of closure round five

@@ -151,3 +151,39 @@ apart from the dates in its library and structure headers. ``make power-integrit
 this run's outputs (its activity step while sign-off ran): EM PASS, worst wire 21.6% of the DC
 limit at the workload's power and worst via 3.6%, a VDD TopVia2 array of 20 cuts in the new bar at
 ``u_pad_s03_vdd`` (1094.2, 322.4 um).
+
+Trial: a third round
+--------------------
+
+A third ECO round ran on a copy of this run's routed database (``ECO_ROUND=3``, five threads),
+followed by the final stage and the sign-off command's slack, electrical and clocks checks alone.
+Its setup session read -0.276 ns, 3 slew and 3 capacitance misses on the extraction, the same as
+sign-off, and reached -0.068 ns with 43 cell changes, where the lockup latch's path stopped the
+repair. The shift session found nothing, the hold session buffered 6 cells (-0.157 to +0.106 ns)
+and the recover session changed none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (two rounds)
+     - third round (trial)
+   * - setup, func, slow
+     - -0.276 ns, 3 endpoints, 0.363 ns in all
+     - -0.183 ns, 3 endpoints, 0.328 ns in all
+   * - worst paths
+     - comb -0.276, lockup latch -0.068, line memory 4 port B -0.019
+     - comb -0.183, lockup latch -0.081, line memory 4 port B -0.064
+   * - slew and capacitance at the slow corner
+     - 3 and 3
+     - 3 and 2
+   * - hold (fast)
+     - +0.109 ns
+     - +0.116 ns
+   * - clocks
+     - pass
+     - pass
+
+A third round gains 0.09 ns on the comb's path, and the same three endpoints stay open, so more
+rounds of the same kind are not the fix. The repair stops at the lockup latch's path before it
+has given the comb's paths their margin, and the routing that follows takes part of what it gave.

@@ -58,7 +58,7 @@ Open, each with its figure, cause and attempts in `signoff/pending`:
   its current-word register through gates on 89 to 189 fF, and -0.068 ns from a scan lockup
   latch into the framer's scan input 1,020 um away; every ECO round routes the whole die again,
   which moves the comb's long nets by up to 0.2 ns after the repair has seen them (a third round,
-  tried on the release run's route, is in its run record);
+  tried on the release run's route, gave -0.183 ns at the same three endpoints);
 - 3 slew pins (a comb memory's BIST address, 0.774 ns against 0.595 ns) and 3 capacitance pins
   (up to 332 fF against 300 fF) at the slow corner, for the same reason;
 - utilization on the final layout 55.7% against 52% +- 1: the die is the widest that the outline
