@@ -16,6 +16,15 @@ drawn by `make layout-picture`): the two blocks of four line memories facing the
 (southeast and northwest), the two comb memories side by side above the southeast block, the
 analog block filling the northeast corner and the logic in the L around them.
 
+## Release 1.0
+
+Release 1.0 is commit `5e0ae3b`: `make signoff` and then `make views` ran on a clean checkout of
+it (run record "Release run of closure round five"), and the figures of this file, the
+integration notes, the power-integrity results and the analog corner's document come from that
+run. The release is **not signed off**: `signoff run signoff/nerine.toml --release` needs a run
+with nothing open, and slack, electrical, utilization and the top-layer check's `tool:` row are
+open, each with its best figure and cause below and in `signoff/pending`.
+
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `cb9d9c3`, with the later changes
