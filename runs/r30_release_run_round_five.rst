@@ -62,8 +62,8 @@ Flow
 Round 1 started from the same extraction as the single round of the trial of ``195e1ea``
 (-2.024 ns, 118 and 36 misses) and, with the scaled estimate, left -0.264 ns and 3 slew and 7
 capacitance misses after its routing, where the trial had left -0.435 ns and 5 and 8. Round 2 did
-not gain: its repairs held on their own estimate, but routing the whole die again moved the long
-nets of the comb once more, and sign-off read -0.276 ns.
+not gain: its repairs held on their own estimate, and sign-off read -0.276 ns on the same comb
+paths.
 
 Sign-off command
 ----------------
@@ -105,8 +105,13 @@ The electrical misses are three ``A_BIST_ADDR`` pins of ``u_comb_mem1`` (0.774 n
 ``freq_frame[22]`` output (314 fF) and one gate (313 fF).
 
 The comb's current word is computed at the end of long nets, because its select and data
-fanout trees spread across the comb's array, and each whole-die routing after a repair moves those
-nets by up to 0.2 ns at the slow corner. The lockup latch sits beside the last flop of its chain
+fanout trees spread across the comb's array, and some of them detour. The wires of the worst path
+hardly moved in round 2 (every net of it within 11% between the round's extraction and the final
+one), yet the round took the path as repaired. The likely cause, not yet traced net by net, is
+that the repair tool times a net that it touches on the placement estimate again, and a detoured
+net reads far less than its wires: the output of ``_150623_`` extracts 137 fF at the slow corner,
+and the scaled estimate gives it 52 fF. The repair would then stop on paths that it takes as met
+while their routed wires, which it keeps, still miss. The lockup latch sits beside the last flop of its chain
 segment, a port-B read register of ``u_line_mem3`` at the east side, and the chain then hops
 1,020 um west to the framer. The path is timed in the functional mode as well, because the scan
 flop's data-to-scan-input arcs do not depend on the scan enable, and the repair left the latch
