@@ -1008,13 +1008,17 @@ Two rounds run by default, so that the second repairs on the extraction of the d
 routed it. Estimating on the global route instead made the installed router re-route its incremental
 nets move by move, and its maze search aborted (``GRT-0183``, a heap underflow, and ``GRT-0116``)
 in three sessions of the release run of closure round three. Each session routes its changed nets
-globally once at its end, and every other net keeps the guides of the route stage. The die is then
-routed again in detail along those guides. Antennas are repaired on the guides with jumpers only,
-because the diodes' legalization once moved cells beside a net whose incremental route then
-aborted, and up to three rounds after the detailed route place the diodes. The core clock trunk's
-guides are drawn again first, because an incremental route left them off the trunk's pad pin. An
-incremental detailed route of the changed nets alone stopped on untouched nets' wires at memory
-pins (``DRT-1010``), which is why every wire is routed again. A new global route of the whole die,
+globally once at its end, and every other net keeps the guides of the route stage. The recover
+session then routes in detail only the nets left without wires (those at new, moved and resized
+cells), and every other net keeps the wires that the sessions repaired on. Up to three rounds
+after the detailed route place antenna diodes, as in the route stage. The core clock trunk's
+guides are drawn again first, because an incremental route left them off the trunk's pad pin.
+Each session extracts the layout in an OpenROAD process of its own (``flow/route_extract.tcl``).
+The extraction reorders every wire of the database that it reads, and the detailed router then
+read some reordered wires at the memory pins as diagonal segments and stopped (``DRT-1010``), so
+the ECO used to route the whole die again. Routed incrementally, the two rounds on the release
+layout of closure round five left -0.033 ns at one endpoint instead of -0.276 ns at three (run
+record "ECO with an incremental route"). A new global route of the whole die,
 as the ECO first did, took other paths round the memory blocks, whose pin channels are reached
 only through their mouths and the gaps between the memories, and undid part of the repair (173
 slew misses after it in the release run of the closure).

@@ -17,14 +17,14 @@
 # instead made the installed router re-route its incremental nets move by move, and its maze search
 # aborted on nets in the memory pin channels and on clock nets (GRT-0183, heap underflow, and
 # GRT-0116) in three sessions of the release run.
-# An incremental detailed route of the changed nets stopped on wires of untouched nets at memory
-# pins (DRT-1010, non-orthogonal wire) in the trial, so the recover session routes the whole die
-# again on the repaired placement. A new global route of the whole die then took other paths round
-# the memory blocks, whose pin channels are reached only through their mouths and the gaps
-# between the memories, and left 173 slew misses on nets repaired for their old paths. Each
-# session therefore routes only its changed nets globally, once at its end, and the guides of every
-# other net stay as the route stage left them, so the detailed route follows the paths that the
-# repair saw.
+# The recover session routes in detail only the nets without wires, and every other net keeps the
+# wires that the sessions repaired on. With the whole die routed again after each round, the rounds
+# of the release run of closure round five did not converge (-0.264 ns after the first, -0.276 ns
+# after the second); routed incrementally, the same two rounds left -0.033 ns. A new global route
+# of the whole die took other paths round the memory blocks, whose pin channels are reached only
+# through their mouths and the gaps between the memories, and left 173 slew misses on nets repaired
+# for their old paths. Each session therefore routes only its changed nets globally, once at its
+# end, and the guides of every other net stay as the route stage left them.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
@@ -49,27 +49,15 @@ if { $eco_kind == "setup" } {
 }
 set block [ord::get_db_block]
 
-# extraction with the kit's rules and the technology LEF's cut resistances
-set tech_lef [open $::env(TECH_LEF)]
-set layer ""
-while { [gets $tech_lef line] >= 0 } {
-  if { [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name] } {
-    set layer $name
-  } elseif { [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && $layer != "" } {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if { $tech_layer != "NULL" && [$tech_layer getType] == "CUT" } {
-      $tech_layer setResistance $ohms
-    }
-  } elseif { [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $layer } {
-    set layer ""
-  }
-}
-close $tech_lef
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+# The layout is extracted in a process of its own (flow/route_extract.tcl), because the extraction
+# reorders every wire in the database that it reads, and the detailed router then stops on
+# reordered wires at the memory pins (DRT-1010, non-orthogonal wire). The session's own database
+# keeps the router's wires, so the recover session can route incrementally.
 set spef $::env(RESULTS_DIR)/5_eco_${eco_kind}_$eco_round.spef
-write_spef $spef
+set ::env(ECO_EXTRACT_DB) [expr { $eco_kind == "setup" ? $routed : $repaired }]
+set ::env(ECO_EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_extract.tcl \
+  > $::env(LOG_DIR)/5_4_eco_extract_${eco_kind}_$eco_round.log 2>@ stderr
 
 # The kit's extraction rules are nominal, and sign-off reads their capacitance times 1.12 at the slow
 # corner and 0.88 at the fast one. Read unscaled, the final layout of the release run of closure
@@ -290,7 +278,9 @@ if { $eco_kind == "shift" || $eco_kind == "hold" } {
 }
 utl::info FLW 73 "eco $eco_kind round $eco_round after the repair: $after"
 
-# new cells, and the wires of the nets at new or moved cells, which no longer fit their pins
+# New cells, and the wires of the nets at new, moved or resized cells, which no longer fit their
+# pins. The incremental global route has already removed most of them, and the recover session
+# routes in detail exactly the nets left without wires.
 set changed 0
 set new_cells {}
 dict for {name state} [cell_states $block] {
@@ -299,8 +289,6 @@ dict for {name state} [cell_states $block] {
   }
   if { ![dict exists $was $name] || [dict get $was $name] != $state } {
     incr changed
-  }
-  if { ![dict exists $was $name] || [lrange [dict get $was $name] 1 end] != [lrange $state 1 end] } {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -364,16 +352,11 @@ if { $eco_kind == "hold" } {
 }
 set changed [expr { $changed + $::env(ECO_CHANGED) }]
 
-# The whole die is routed again in detail along the guides. Antennas are repaired on the guides,
-# so the old wires go first. Jumpers only: the diodes' legalization moved cells beside a two-pin
-# net in the comb's staging register, whose incremental route then aborted (GRT-0183) whatever the
-# options, and the rounds after the detailed route place the diodes.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-repair_antennas -iterations 5 -ratio_margin 50 -jumper_only
+# Only the nets without wires are routed in detail. The router keeps every other wire through its
+# first iterations and later reroutes only the nets at its remaining violations. On the release
+# layout, with 10 cells resized, 11 moved by legalization and one buffer added, it routed 59 nets
+# and changed 14 others out of 56,169 in six minutes on four threads. Antennas are left to the
+# diodes of the rounds after the route, as in the route stage.
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/route_fill.tcl
 
@@ -389,4 +372,4 @@ if { ![design_is_routed] } {
   error "eco round $eco_round left unrouted nets"
 }
 write_db $routed
-puts "eco: round $eco_round routed again after $changed cell changes"
+puts "eco: round $eco_round routed incrementally after $changed cell changes"
