@@ -282,3 +282,13 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      -
      - Release run of closure round five
+   * - trial: ECO with extraction in its own process and an incremental route (commit
+       ``ffb4862``), detailed route of ``5e0ae3b`` before its ECO
+     - final stage; sign-off slack, electrical, clocks and antenna only
+     - -0.033 (sign-off, func, slow)
+     - -0.03
+     - +0.144 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     -
+     - ECO with an incremental route

@@ -105,13 +105,11 @@ The electrical misses are three ``A_BIST_ADDR`` pins of ``u_comb_mem1`` (0.774 n
 ``freq_frame[22]`` output (314 fF) and one gate (313 fF).
 
 The comb's current word is computed at the end of long nets, because its select and data
-fanout trees spread across the comb's array, and some of them detour. The wires of the worst path
-hardly moved in round 2 (every net of it within 11% between the round's extraction and the final
-one), yet the round took the path as repaired. The likely cause, not yet traced net by net, is
-that the repair tool times a net that it touches on the placement estimate again, and a detoured
-net reads far less than its wires: the output of ``_150623_`` extracts 137 fF at the slow corner,
-and the scaled estimate gives it 52 fF. The repair would then stop on paths that it takes as met
-while their routed wires, which it keeps, still miss. The lockup latch sits beside the last flop of its chain
+fanout trees spread across the comb's array, and some of them detour (the output of ``_150623_``
+extracts 137 fF at the slow corner, where the scaled placement estimate gives 52 fF). Each round
+routed the whole die again, and the trial in the run record "ECO with an incremental route" shows
+what that cost: on the same repairs of round 1, routing only the changed nets left -0.034 ns for
+round 2 to start from, where the whole-die routing had left -0.264 ns. The lockup latch sits beside the last flop of its chain
 segment, a port-B read register of ``u_line_mem3`` at the east side, and the chain then hops
 1,020 um west to the framer. The path is timed in the functional mode as well, because the scan
 flop's data-to-scan-input arcs do not depend on the scan enable, and the repair left the latch

@@ -65,10 +65,10 @@ Open, each with its figure, cause and attempts in `signoff/pending`:
 
 - setup -0.276 ns (func, slow, 3 endpoints, 0.363 ns in all), on the comb's word register into
   its current-word register through gates on 89 to 189 fF, and -0.068 ns from a scan lockup
-  latch into the framer's scan input 1,020 um away; the likely cause is that the ECO's repair
-  times each net that it touches on the placement estimate, which reads a detoured comb net at
-  52 fF where its wires give 137 fF, so it takes such paths as met (a third round, tried on the release run's route, gave
-  -0.183 ns at the same three endpoints);
+  latch into the framer's scan input 1,020 um away; each ECO round routed the whole die
+  again, which cost about 0.23 ns after round 1; commit `ffb4862` routes only the changed nets and,
+  as a trial on this run's detailed route, left -0.033 ns at the lockup latch's path alone (run
+  record "ECO with an incremental route"; a third round of the old kind gave -0.183 ns);
 - 3 slew pins (a comb memory's BIST address, 0.774 ns against 0.595 ns) and 3 capacitance pins
   (up to 332 fF against 300 fF) at the slow corner, for the same reason;
 - utilization on the final layout 55.7% against 52% +- 1: the die is the widest that the outline
