@@ -68,7 +68,8 @@ Open, each with its figure, cause and attempts in `signoff/pending`:
   latch into the framer's scan input 1,020 um away; each ECO round routed the whole die
   again, which cost about 0.23 ns after round 1; commit `ffb4862` routes only the changed nets and,
   as a trial on this run's detailed route, left -0.033 ns at the lockup latch's path alone (run
-  record "ECO with an incremental route"; a third round of the old kind gave -0.183 ns);
+  record "ECO with an incremental route"; a third round of the old kind gave -0.183 ns); it has
+  not yet run as a release run;
 - 3 slew pins (a comb memory's BIST address, 0.774 ns against 0.595 ns) and 3 capacitance pins
   (up to 332 fF against 300 fF) at the slow corner, for the same reason;
 - utilization on the final layout 55.7% against 52% +- 1: the die is the widest that the outline
@@ -88,10 +89,9 @@ DC limit at the workload's power.
 
 `make views` ran on the latest release layout and read back every view (all 11, `views/readback.txt`
 in the build; the netlist with its SPEF and SDC times to -0.276 ns at the slow corner, as
-sign-off). The die and pads have not changed since the closure trial, whose layout gives the
-integration notes' pad table.
+sign-off). The integration notes' pad table matches the release layout's DEF.
 
-`make ci` passed on a clean checkout of commit `5e0ae3b` (6 passed, 0 failed, 24 minutes); the
+`make ci` passed on a clean checkout of commit `ffb4862` (6 passed, 0 failed, 16 minutes); the
 commits after it change only documents, run records and the pending rows.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
