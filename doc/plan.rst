@@ -725,7 +725,12 @@ after the first flops. The first stage of a synchronizer feeds only a flop of it
 never a lockup latch or a scan output, so the stitcher moves each first stage ahead of such a flop
 in its chain. A lockup latch (``sg13g2_dllrq_1``, its
 reset tied high) is placed where a chain passes from one clock net to the next, beside the flop
-that it feeds, because its output has only half a cycle to reach that flop. The two enable
+that launches into it, whose clock it takes. Placed beside the flop that it feeds, the latches
+pulled the adc tree across the die. The latch's output has only the half cycle after it opens,
+less the skew between the two branches, to reach the next flop. Where that flop is more than
+250 um away, the hop therefore starts at an ``sg13g2_buf_4`` beside the latch. In the release
+run of closure round five an unbuffered latch on the port-B branch, whose clock arrives 3.3 ns
+after the framer's, drove a 1,020 um hop at 0.78 ns and missed setup in the functional mode. The two enable
 flops of the port-B clock switch control a clock and stay out of the chains, with their scan
 input on their own output. In test mode the port-B branch takes ``core_clk`` from the mux after
 the switch, like the adc and link trees, so every chain shifts on one clock. The flow writes the
@@ -1022,6 +1027,14 @@ record "ECO with an incremental route"). A new global route of the whole die,
 as the ECO first did, took other paths round the memory blocks, whose pin channels are reached
 only through their mouths and the gaps between the memories, and undid part of the repair (173
 slew misses after it in the release run of the closure).
+
+The repair judges a net by its Steiner tree, so a net that the router took round a memory row
+reads short to it and keeps its misses. The BIST address of a comb memory ran 1.3 mm round the
+east end of the comb row and reached the macro pin at 0.72 ns against its 0.595 ns limit through
+both rounds of the trial. After its repair, the setup and recover sessions therefore give each
+load pin that still misses its slew limit on the extraction an ``sg13g2_buf_4`` of its own beside
+the pin, and each driver that still misses its capacitance limit an ``sg13g2_buf_8`` beside it
+that takes over the net. Clock nets are left to the tree's own repair.
 
 The setup session also makes every clock buffer whose sinks see more than 150 ps at the slow
 corner a ``sg13g2_buf_16`` (seven leaf drivers of the integrator arrays on the release layout of

@@ -181,6 +181,76 @@ proc repair_with_reach { args } {
   }
 }
 
+# The repair judges a net by its Steiner tree, so a net that the router took round a memory row
+# reads short to it, and its misses stay. The BIST address of a comb memory ran 1.3 mm round the
+# east end of the comb row to reach a buffer 520 um south of the pin and arrived at 0.72 ns against
+# the macro's 0.595 ns, through two rounds of the trial of commit ffb4862. Each load pin that still
+# misses its slew limit after the repair gets a buffer of its own beside it, and each driver that
+# still misses its capacitance limit a buffer beside it that takes over the whole net.
+proc repair_routed_misses { } {
+  set report [sta::with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }]
+  set check ""
+  set slew_pins [dict create]
+  set capacitance_pins [dict create]
+  foreach line [split $text \n] {
+    if { [regexp {^max (slew|capacitance)$} $line -> kind] } {
+      set check $kind
+    } elseif { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      if { $check == "" } {
+        error "eco: violator $name outside a check section"
+      }
+      dict set ${check}_pins $name 1
+    }
+  }
+  if { [dict size $slew_pins] < [sta::max_slew_violation_count]
+       || [dict size $capacitance_pins] < [sta::max_capacitance_violation_count] } {
+    error "eco: the violator report lists fewer pins than the slew and capacitance counts"
+  }
+  set count 0
+  foreach name [dict keys $slew_pins] {
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" || $pin == "" } {
+      error "eco: slew violator $name not found"
+    }
+    if { [get_property $pin direction] != "input" } {
+      dict set capacitance_pins [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] \
+        -filter "direction==output"]] 1
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if { [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+      continue
+    }
+    set location [pin_microns $pin]
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name routed_slew_[incr ::routed_buffers] -net_name routed_slew_net_$::routed_buffers
+    incr count
+  }
+  foreach name [dict keys $capacitance_pins] {
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" || $pin == "" } {
+      error "eco: capacitance violator $name not found"
+    }
+    set net [get_nets -of_objects $pin]
+    if { [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+      continue
+    }
+    set location [pin_microns $pin]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name routed_load_[incr ::routed_buffers] -net_name routed_load_net_$::routed_buffers
+    incr count
+  }
+  utl::info FLW 78 "eco: [dict size $slew_pins] slew and [dict size $capacitance_pins] capacitance misses left by the repair, $count buffers added"
+}
+set routed_buffers 0
+
+proc pin_microns { pin } {
+  lassign [sta::pin_location $pin] x y
+  return [list [expr { $x * 1e6 }] [expr { $y * 1e6 }]]
+}
+
 # Every session starts with slew and capacitance, which also gives the nets without wires their
 # estimate. The die is routed again after the repair, and its new wires differ from those
 # repaired on (a trial with small margins went from -2.72 ns and 284 slew and capacitance misses
@@ -255,6 +325,9 @@ set repair_failed [catch {
     } else {
       repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 \
         -verbose
+    }
+    if { $eco_kind == "setup" || $eco_kind == "recover" } {
+      repair_routed_misses
     }
     detailed_placement -max_displacement {3000 500}
     check_placement -verbose

@@ -242,6 +242,9 @@ for { set i 0 } { $i < $chain_count } { incr i } {
 # stitching
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set drive_master [$db findMaster sg13g2_buf_4]
+set hop_limit 250.0
+set drive_count 0
 set latches {}
 set list_lines {}
 set latch_count 0
@@ -277,11 +280,30 @@ for { set i 0 } { $i < $chain_count } { incr i } {
       $tie setLocation [expr { $x + $width + [$latch_master getWidth] }] $y
       $tie setPlacementStatus PLACED
       lappend latches $latch $tie
+      set previous $latch_net
+
+      # The latch has only the half cycle after it opens, less the skew between the branches, and
+      # as an sg13g2_dllrq_1 it drove a 1,020 um hop into the framer at 0.78 ns (-0.033 ns of setup
+      # in the functional mode after routing, where the port-B branch runs 3.3 ns late). A long hop
+      # therefore starts at a buffer beside the latch.
+      lassign [$flop getLocation] next_x next_y
+      set hop [expr { double(abs($next_x - $x) + abs($next_y - $y)) / [$block getDbUnitsPerMicron] }]
+      if { $hop > $hop_limit } {
+        set drive [odb::dbInst_create $block $drive_master "${name}_drive"]
+        set drive_net [odb::dbNet_create $block "${name}_hop"]
+        [$drive findITerm A] connect $latch_net
+        [$drive findITerm X] connect $drive_net
+        $drive setOrient [$launch getOrient]
+        $drive setLocation [expr { $x + $width + [$latch_master getWidth] + [$tie_master getWidth] }] $y
+        $drive setPlacementStatus PLACED
+        lappend latches $drive
+        set previous $drive_net
+        incr drive_count
+      }
 
       lappend list_lines "$i $position $name [$previous_clock getName] lockup"
       incr position
       incr latch_count
-      set previous $latch_net
     }
     set scan_pin [$flop findITerm SCD]
     $scan_pin disconnect
@@ -336,7 +358,7 @@ set lengths {}
 foreach chain $chains {
   lappend lengths [llength $chain]
 }
-utl::info FLW 74 "scan chains of $lengths flops, $latch_count lockup latches, [dict size $control_flops] clock control flops left out"
+utl::info FLW 74 "scan chains of $lengths flops, $latch_count lockup latches ($drive_count with a buffer on a hop over $hop_limit um), [dict size $control_flops] clock control flops left out"
 
 # chain list for the shift simulation
 if { [info exists ::env(SCAN_CHAIN_LIST)] } {
