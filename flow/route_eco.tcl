@@ -184,67 +184,93 @@ proc repair_with_reach { args } {
 # The repair judges a net by its Steiner tree, so a net that the router took round a memory row
 # reads short to it, and its misses stay. The BIST address of a comb memory ran 1.3 mm round the
 # east end of the comb row to reach a buffer 520 um south of the pin and arrived at 0.72 ns against
-# the macro's 0.595 ns, through two rounds of the trial of commit ffb4862. Each load pin that still
-# misses its slew limit after the repair gets a buffer of its own beside it, and each driver that
-# still misses its capacitance limit a buffer beside it that takes over the whole net.
+# the macro's 0.595 ns, through two rounds of the trial of commit ffb4862. After the repair, each
+# load pin above 90% of its slew limit on the extraction gets a buffer of its own beside it, and
+# each driver above 90% of its capacitance limit a buffer beside it that takes over the whole net.
+# Without the margin a gate across the comb row, at 313 fF before a round and 299 fF or less
+# after it, came back at 316 fF once the round's changes were routed.
 proc repair_routed_misses { } {
-  set report [sta::with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -violators
-  }]
+  set pin_count 1000
+  sta::with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_count $pin_count]
   set check ""
+  set rows [dict create slew 0 capacitance 0]
   set slew_pins [dict create]
   set capacitance_pins [dict create]
   foreach line [split $text \n] {
     if { [regexp {^max (slew|capacitance)$} $line -> kind] } {
       set check $kind
-    } elseif { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+    } elseif { [regexp {^(\S+)\s+([-+.0-9eE]+)\s+([-+.0-9eE]+)\s+[-+.0-9eE]+\s+\((MET|VIOLATED)\)} $line \
+                  -> name limit value] } {
       if { $check == "" } {
-        error "eco: violator $name outside a check section"
+        error "eco: pin $name listed outside a check section"
       }
-      dict set ${check}_pins $name 1
+      dict incr rows $check
+      if { $value > 0.9 * $limit } {
+        dict set ${check}_pins $name 1
+        puts "eco: $check $name $value against $limit"
+      }
     }
+  }
+  if { [dict get $rows slew] == 0 || [dict get $rows capacitance] == 0 } {
+    error "eco: no slew or capacitance rows in the check report"
   }
   if { [dict size $slew_pins] < [sta::max_slew_violation_count]
        || [dict size $capacitance_pins] < [sta::max_capacitance_violation_count] } {
-    error "eco: the violator report lists fewer pins than the slew and capacitance counts"
+    error "eco: the check report lists fewer pins than the slew and capacitance violation counts"
   }
+  if { [dict size $slew_pins] == $pin_count || [dict size $capacitance_pins] == $pin_count } {
+    error "eco: more than $pin_count pins near their slew or capacitance limit"
+  }
+  set found "[dict size $slew_pins] slew and [dict size $capacitance_pins] capacitance"
   set count 0
   foreach name [dict keys $slew_pins] {
-    set pin [sta::find_pin $name]
-    if { $pin == "NULL" || $pin == "" } {
-      error "eco: slew violator $name not found"
+    set pin [routed_target $name]
+    if { $pin == "" } {
+      continue
     }
     if { [get_property $pin direction] != "input" } {
-      dict set capacitance_pins [get_full_name [get_pins -of_objects [get_nets -of_objects $pin] \
-        -filter "direction==output"]] 1
+      dict set capacitance_pins $name 1
       continue
     }
     set net [get_nets -of_objects $pin]
-    if { [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
-      continue
-    }
-    set location [pin_microns $pin]
-    insert_buffer -net $net -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -location $location \
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -location [pin_microns $pin] \
       -buffer_name routed_slew_[incr ::routed_buffers] -net_name routed_slew_net_$::routed_buffers
     incr count
   }
   foreach name [dict keys $capacitance_pins] {
-    set pin [sta::find_pin $name]
-    if { $pin == "NULL" || $pin == "" } {
-      error "eco: capacitance violator $name not found"
-    }
-    set net [get_nets -of_objects $pin]
-    if { [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+    set pin [routed_target $name]
+    if { $pin == "" } {
       continue
     }
-    set location [pin_microns $pin]
-    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location $location \
+    set net [get_nets -of_objects $pin]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [pin_microns $pin] \
       -buffer_name routed_load_[incr ::routed_buffers] -net_name routed_load_net_$::routed_buffers
     incr count
   }
-  utl::info FLW 78 "eco: [dict size $slew_pins] slew and [dict size $capacitance_pins] capacitance misses left by the repair, $count buffers added"
+  utl::info FLW 78 "eco: $found pins above 90% of their limit after the repair, $count buffers added"
 }
 set routed_buffers 0
+
+# The pin of a cell on a signal net inside the core, or nothing for the pad cells, the port
+# nets and the clock nets, which have their own repairs.
+proc routed_target { name } {
+  if { [string first / $name] < 0 } {
+    return ""
+  }
+  set pin [sta::find_pin $name]
+  if { $pin == "NULL" || $pin == "" } {
+    error "eco: pin $name not found"
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [[$inst getMaster] isPad] } {
+    return ""
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if { [$net getSigType] == "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    return ""
+  }
+  return $pin
+}
 
 proc pin_microns { pin } {
   lassign [sta::pin_location $pin] x y
@@ -269,6 +295,9 @@ set repair_failed [catch {
       set_case_analysis 0 [get_ports test_mode]
     } else {
       repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
+    }
+    if { $eco_kind == "setup" || $eco_kind == "recover" } {
+      repair_routed_misses
     }
     if { $eco_kind == "hold" } {
       repair_with_reach repair_timing -hold -hold_margin 0.1 -verbose
@@ -325,9 +354,6 @@ set repair_failed [catch {
     } else {
       repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 \
         -verbose
-    }
-    if { $eco_kind == "setup" || $eco_kind == "recover" } {
-      repair_routed_misses
     }
     detailed_placement -max_displacement {3000 500}
     check_placement -verbose
