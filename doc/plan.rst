@@ -1032,9 +1032,12 @@ The repair judges a net by its Steiner tree, so a net that the router took round
 reads short to it and keeps its misses. The BIST address of a comb memory ran 1.3 mm round the
 east end of the comb row and reached the macro pin at 0.72 ns against its 0.595 ns limit through
 both rounds of the trial. After its repair, the setup and recover sessions therefore give each
-load pin that still misses its slew limit on the extraction an ``sg13g2_buf_4`` of its own beside
-the pin, and each driver that still misses its capacitance limit an ``sg13g2_buf_8`` beside it
-that takes over the net. Clock nets are left to the tree's own repair.
+load pin above 90% of its slew limit on the extraction an ``sg13g2_buf_4`` of its own beside the
+pin, and each driver above 90% of its capacitance limit an ``sg13g2_buf_8`` beside it that takes
+over the net. The margin covers the change that routing a round's repairs brings to nets nearby
+(a gate across the comb row read under its limit after one round's repair and 316 fF against
+300 fF after its route). Clock nets are left to the tree's own repair, and the pads' board
+loads (2 pF on the uplink) to their own limits.
 
 The setup session also makes every clock buffer whose sinks see more than 150 ps at the slow
 corner a ``sg13g2_buf_16`` (seven leaf drivers of the integrator arrays on the release layout of
