@@ -292,3 +292,13 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      -
      - ECO with an incremental route
+   * - trial: a third ECO round with the routed-net buffering (commit ``e061cce``) on the layout
+       of the trial of ``ffb4862``
+     - final stage; sign-off slack, electrical, clocks and antenna only
+     - +0.011 (sign-off, func, slow)
+     - 0
+     - +0.148 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     -
+     - Buffering of routed nets in the ECO
