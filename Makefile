@@ -76,11 +76,13 @@ cts: place
 # routing starts. Overflow stops the global router itself. After detailed routing, ECO rounds repair
 # the routed layout (setup, then shift-mode hold from the setup session, then hold, then setup
 # again from the hold session) and route the die again, until a round finds nothing to repair. A
-# round takes longer than the route stage. Two are run by default: the first repairs on the
-# extraction with estimates for the nets that it changes, the second on the extraction of the die
-# as the first routed it (in the trial of commit 195e1ea a single round's +0.298 ns became -0.435 ns
-# once its nets were routed).
-ECO_ROUNDS ?= 1 2
+# round takes longer than the route stage. Three are run by default: the first repairs on the
+# extraction with estimates for the nets that it changes, and each later one on the extraction of
+# the die as the round before routed it (in the trial of commit 195e1ea a single round's +0.298 ns
+# became -0.435 ns once its nets were routed). On the release layout of commit 2a73c51, whose two
+# rounds left -0.226 ns, a third round with the path buffering closed setup and every slew and
+# capacitance limit.
+ECO_ROUNDS ?= 1 2 3
 route: cts
 	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)
 	$(ORFS) grt

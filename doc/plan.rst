@@ -1009,8 +1009,8 @@ moved cells before it hands the layout on. The estimate per unit length is the p
 extract 1.23 to 1.30 times their placement estimate (``scripts/fit_wire_estimate.py``), and with
 the plain estimate a fanout buffer that the setup session added on the comb's phase select drove
 161 fF where it had seen 127 fF, which turned the session's +0.298 ns into -0.435 ns at sign-off.
-Two rounds run by default, so that the second repairs on the extraction of the die as the first
-routed it. Estimating on the global route instead made the installed router re-route its incremental
+Three rounds run by default, so that each later round repairs on the extraction of the die as
+the round before routed it. The loop stops early at a round that finds nothing to change. Estimating on the global route instead made the installed router re-route its incremental
 nets move by move, and its maze search aborted (``GRT-0183``, a heap underflow, and ``GRT-0116``)
 in three sessions of the release run of closure round three. Each session routes its changed nets
 globally once at its end, and every other net keeps the guides of the route stage. The recover
@@ -1037,7 +1037,13 @@ pin, and each driver above 90% of its capacitance limit an ``sg13g2_buf_8`` besi
 over the net. The margin covers the change that routing a round's repairs brings to nets nearby
 (a gate across the comb row read under its limit after one round's repair and 316 fF against
 300 fF after its route). Clock nets are left to the tree's own repair, and the pads' board
-loads (2 pF on the uplink) to their own limits.
+loads (2 pF on the uplink) to their own limits. Setup has the same blind spot: in the release run
+of closure round six the repair stopped at -0.232 ns on a port-B read hold mux (an
+``sg13g2_nand2_2``, the largest NAND) driving 356 fF round a corner of the northwest block, with
+no buffer worth adding on its Steiner tree. After their setup repair, the setup and recover
+sessions therefore give each gate on the worst path of a missing endpoint whose output slews
+more than 0.5 ns an ``sg13g2_buf_8`` beside it, and make such a smaller buffer an
+``sg13g2_buf_8``.
 
 The setup session also makes every clock buffer whose sinks see more than 150 ps at the slow
 corner a ``sg13g2_buf_16`` (seven leaf drivers of the integrator arrays on the release layout of

@@ -251,6 +251,44 @@ proc repair_routed_misses { } {
 }
 set routed_buffers 0
 
+# The same holds for setup. In the release run of commit 2a73c51 the repair stopped at -0.232 ns on
+# two paths whose gates drive nets routed round a memory: a port-B read hold mux (an
+# sg13g2_nand2_2, the largest of its kind) on 356 fF across the northwest block's corner, and the
+# comb's select gates on 96 to 146 fF across the comb row. The repair found no buffer worth
+# adding on their Steiner trees. Each gate on the worst path of a missing endpoint whose output
+# slews more than 0.5 ns at the slow corner therefore gets an sg13g2_buf_8 beside it that takes
+# over its net, and a smaller buffer there is made an sg13g2_buf_8.
+proc repair_routed_paths { } {
+  set count 0
+  set seen [dict create]
+  set path_ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if { [get_property $pin direction] != "output" || [dict exists $seen $name] } {
+        continue
+      }
+      dict set seen $name 1
+      if { [get_property $pin slew_max] <= 0.5 || [routed_target $name] == "" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if { [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} $master] >= 0 } {
+        replace_cell $cell sg13g2_buf_8
+        puts "eco: path driver $name ($master) made sg13g2_buf_8"
+        incr count
+      } elseif { ![string match sg13g2_buf_* $master] } {
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 -location [pin_microns $pin] \
+          -buffer_name routed_path_[incr ::routed_buffers] -net_name routed_path_net_$::routed_buffers
+        puts "eco: path driver $name ($master) buffered"
+        incr count
+      }
+    }
+  }
+  utl::info FLW 79 "eco: [llength $path_ends] endpoints missing setup after the repair, $count slow drivers on their paths buffered or resized"
+}
+
 # The pin of a cell on a signal net inside the core, or nothing for the pad cells, the port
 # nets and the clock nets, which have their own repairs.
 proc routed_target { name } {
@@ -351,9 +389,11 @@ set repair_failed [catch {
       if { [llength $hold_cells] > 0 } {
         unset_dont_touch $hold_cells
       }
+      repair_routed_paths
     } else {
       repair_with_reach repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -repair_tns 100 \
         -verbose
+      repair_routed_paths
     }
     detailed_placement -max_displacement {3000 500}
     check_placement -verbose
