@@ -206,13 +206,13 @@ The current that the grid can deliver to the bars was worked out as follows.
 
 1. The flow built the floorplan of the 2816 x 2780 um die with the block in its corner and the
    grid of ``flow/pdn.tcl`` (``scripts/analog_supply.py`` on the floorplan of the release run of
-   closure round five).
+   closure round six).
 2. OpenROAD's IR solver ran on that grid with each net fed at the bond pads of its six pads, the
    layer resistances of the technology LEF, and a probe current of 100 mA drawn by the block alone.
    The block's current enters through the TopVia2 arrays on its bars.
 3. The block's drop and the current in every grid wire and via scale with the block's current, and
    they add to the core's own. The core's figures come from the sign-off run of the release
-   layout of commit ``5e0ae3b`` (run record "Release run of closure round five"). Its worst drop
+   layout of commit ``2a73c51`` (run record "Release run of closure round six"). Its worst drop
    on each rail, and its largest share of the DC limit on each layer, are taken to fall where the
    block's do, which gives a lower bound.
 4. The allowed current is the smaller of the room left under 19.2 mV divided by the block's drop
@@ -229,10 +229,10 @@ The current that the grid can deliver to the bars was worked out as follows.
      - 26.30 mV
      - 22.00 mV
    * - core's worst drop, release run
-     - 4.52 mV
-     - 3.01 mV
+     - 4.41 mV
+     - 3.00 mV
    * - current within the drop limit
-     - 55.8 mA
+     - 56.2 mA
      - 73.6 mA
    * - worst TopMetal2 strap for 100 mA
      - 16.3 mA, 20.4% of 80 mA
@@ -244,14 +244,15 @@ The current that the grid can deliver to the bars was worked out as follows.
      - Metal1 rail at the block's southwest corner, 33.4%
      - Metal1 rail at the block's southwest corner, 24.1%
    * - core's largest Metal1 share, release run
-     - 21.6%
-     - 14.7%
+     - 21.2%
+     - 16.2%
    * - current within the EM limit
-     - 55.0 mA
-     - 104.7 mA
+     - 56.1 mA
+     - 98.7 mA
 
-The block may draw at most 55.0 mA on each supply at the die's peak workload, a limit set by the
-current in the VDD Metal1 rail at the block's southwest corner (the drop on VDD allows 55.8 mA). The figure is an estimate, because the core's drop and currents are placed at their
+The block may draw at most 56.1 mA on each supply at the die's peak workload, a limit set by the
+current in the VDD Metal1 rail at the block's southwest corner (the drop on VDD allows 56.2 mA).
+The figure is an estimate, because the core's drop and currents are placed at their
 worst, where the block's are. The drop along the block's own bars is not included and is the
 analog team's to hold. A bar's DC limit is 120 mA (8 um at 15 mA/um).
 
@@ -302,7 +303,7 @@ for the checks and over the load (0.001 to 0.1 pF) for the outputs.
 At every corner ``clk`` has 6 fF and a maximum transition of 0.5 ns, ``bias_en`` 4 fF and 1.0 ns,
 and each output a maximum load of 0.1 pF.
 
-On the release layout of commit ``5e0ae3b`` (run record "Release run of closure round five"),
+On the release layout of commit ``2a73c51`` (run record "Release run of closure round six"),
 with extracted parasitics and the block in its corner, the block's pins had the following slack
 in functional mode.
 
@@ -315,15 +316,15 @@ in functional mode.
      - setup, fast (ns)
      - hold, fast (ns)
    * - register to ``bias_en``
-     - 7.27
-     - 1.58
-     - 8.69
-     - 0.60
+     - 7.18
+     - 1.66
+     - 8.66
+     - 0.62
    * - ``temp_code``, ``temp_valid`` to registers
-     - 6.66
-     - 0.87
-     - 8.44
-     - 0.34
+     - 6.45
+     - 0.81
+     - 8.34
+     - 0.32
 
 A block whose clock-to-output is shorter than the Liberty's by more than the output hold slack
 fails hold at the fast corner until the die is repaired again.

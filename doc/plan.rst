@@ -950,11 +950,12 @@ Each south pad therefore gets bars of its own (``flow/pdn.tcl``): a VSS pad a 20
 from its rail, under the VDD ring, to the VSS ring, and a VDD pad a TopMetal2 bar from its
 TopMetal2 pin onto a TopMetal1 bar under the VDD ring. Without them the two south pairs fed the
 core through the pad ring's own rails and carried about a tenth of a west or east pad's current.
-On the layout of the release run of closure round five, with every pad joined, the static drop at
-the workload's power was 0.38% on VDD and 0.25% on VSS, the worst grid wire carried 21.6% of its
-DC limit (a VDD Metal1 rail at 994.3 um, 366.7 um) and the worst via 3.6% (a TopVia2 array in the
+On the layout of the release run of closure round six, with every pad joined, the static drop at
+the workload's power was 0.367% on VDD and 0.250% on VSS, the worst grid wire carried 21.2% of its
+DC limit (a VDD Metal1 rail at 994.56 um, 366.66 um) and the worst via 3.6% (a TopVia2 array in the
 bar of ``u_pad_s03_vdd``), so the grid needs no widening at the pads or at the joint for these
-limits (power-integrity results). The first routed layout read 0.40%, 0.37%, 32.2% and 3.4%.
+limits ("Power integrity", section "Summary"). The first routed layout read 0.40%, 0.37%, 32.2%
+and 3.4%.
 
 Timing budget
 -------------

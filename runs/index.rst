@@ -302,3 +302,22 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      -
      - Buffering of routed nets in the ECO
+   * - release run of closure round six (commit ``2a73c51``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream
+     - -0.226 (sign-off, func, slow)
+     - -0.36
+     - +0.058 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 0.961 (global route), 0.973 (final)
+     - Release run of closure round six
+   * - trial: a third ECO round with the path buffering (commit ``92996cb``) on the routed
+       database of ``2a73c51``
+     - final stage; sign-off slack, electrical, clocks and antenna only
+     - +0.050 (sign-off, func, slow)
+     - 0
+     - +0.102 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     -
+     - Buffering of routed paths in the ECO

@@ -11,19 +11,19 @@ configuration arrives in CRC-8 packets on a nibble-wide downlink. The core runs 
 
 ![routed die](doc/nerine_routed.png)
 
-The picture shows the final layout of the latest release run (2816 x 2780 um, commit `5e0ae3b`,
+The picture shows the final layout of the latest release run (2816 x 2780 um, commit `2a73c51`,
 drawn by `make layout-picture`): the two blocks of four line memories facing their pin channels
 (southeast and northwest), the two comb memories side by side above the southeast block, the
 analog block filling the northeast corner and the logic in the L around them.
 
 ## Release 1.0
 
-Release 1.0 is commit `5e0ae3b`: `make signoff` and then `make views` ran on a clean checkout of
-it (run record "Release run of closure round five"), and the figures of this file, the
-integration notes, the power-integrity results and the analog corner's document come from that
-run. The release is **not signed off**: `signoff run signoff/nerine.toml --release` needs a run
-with nothing open, and slack, electrical, utilization and the top-layer check's `tool:` row are
-open, each with its best figure and cause below and in `signoff/pending`.
+Release 1.0 is commit `2a73c51`: `make signoff` and then `make views` ran on a clean checkout of
+it (run record "Release run of closure round six"), and the figures of this file, the integration
+notes, the power-integrity results and the analog corner's document come from that run. The
+release is **not signed off**: `signoff run signoff/nerine.toml --release` needs a run with
+nothing open, and slack, electrical, utilization and the top-layer check's `tool:` row are open,
+each with its best figure and cause below and in `signoff/pending`.
 
 ## Status
 
@@ -38,61 +38,62 @@ antenna repair, fill and the stream with seal ring and the analog corner's abstr
 signoff` rebuilds it from a clean checkout and runs the sign-off command and the project's
 scripts; `make views` writes the hand-off views and reads each back.
 
-The latest release run (run record "Release run of closure round five") is `make signoff` on a
-clean checkout of commit `5e0ae3b` with the committed settings, nothing widened on the command
-line. Every stage ran, from synthesis to the stream. It ended `SIGNOFF OPEN` (not signed off)
-with 26 checks passed, among them bench, coverage, mutants, gate-level simulation (22 of 22),
-equivalence, crossings, clocks, grid, placement, antennas, IR, power, DRC, LVS, constraints and
-exceptions, and hold at every corner and in both modes. Slack, electrical and routing are open,
-each with its row in `signoff/pending`. Of the project's scripts, four-state reset, scan flush,
-memory BIST on the final netlist, EM, signal layers, clock trunk and TopMetal2 spacing pass, and
-the floorplan check fails on utilization.
+The latest release run (run record "Release run of closure round six") is `make signoff` on a
+clean checkout of commit `2a73c51` with the committed settings, nothing widened on the command
+line. Every stage ran, from synthesis to the stream, in 2 h 12 min on ten threads. It ended
+`SIGNOFF OPEN` (not signed off) with 26 checks passed, among them bench, coverage, mutants,
+gate-level simulation (22 of 22), equivalence, crossings, clocks, grid, placement, antennas, IR,
+power, DRC, LVS, constraints and exceptions, and hold at every corner and in both modes. Slack,
+electrical and routing are open, each with its row in `signoff/pending`. Of the project's
+scripts, four-state reset, scan flush, memory BIST on the final netlist, EM, signal layers, clock
+trunk and TopMetal2 spacing pass, and the floorplan check fails on utilization.
 
-Improved in this round, each at the cause that the earlier runs' reports show (run records "ECO
-on the extraction" and "Release run of closure round five"):
+Improved in this round, each at the cause that the earlier runs' reports show (run records
+"Buffering of routed nets in the ECO" and "Release run of closure round six"):
 
-- the post-route ECO reads the extraction with the sign-off command's capacitance scale at each
-  corner, estimates the nets that it changes with a capacitance per unit length fitted to the
-  routed die (1.25 times the platform's, `scripts/fit_wire_estimate.py`), and runs two rounds;
-  setup went from -0.653 ns (14 endpoints) to -0.276 ns (3), slew and capacitance misses from
-  11 and 19 at the slow corner and 4 at typical to 3 and 3 at the slow corner alone;
-- the south core supply pads are joined to the core ring by bars of their own (the grid
-  generator had cut its stubs short of the ring's TopMetal2 sides and dropped them); they now
-  deliver 5.6 to 8.8 mA each instead of 0.7 to 1.4 mA, and the static drop fell from 0.47% to
-  0.38% on VDD and from 0.31% to 0.25% on VSS.
+- each scan lockup latch starts a hop of more than 250 um at a buffer beside it, and the lockup
+  latch's path into the framer (-0.068 ns in round five) no longer misses; global route ended at
+  +0.010 ns of setup in this run (-0.405 ns in round five);
+- the ECO buffers every pin that its repair leaves above 90% of its slew or capacitance limit on
+  the extraction, because nets routed round a memory row read short on the repair's Steiner
+  trees; slew misses went from 3 to none, capacitance misses from 3 to 1 (2 in the shift mode),
+  and setup from -0.276 ns (3 endpoints) to -0.226 ns (2).
 
 Open, each with its figure, cause and attempts in `signoff/pending`:
 
-- setup -0.276 ns (func, slow, 3 endpoints, 0.363 ns in all), on the comb's word register into
-  its current-word register through gates on 89 to 189 fF, and -0.068 ns from a scan lockup
-  latch into the framer's scan input 1,020 um away; each ECO round routed the whole die
-  again, which cost about 0.23 ns after round 1; commit `ffb4862` routes only the changed nets and,
-  as a trial on this run's detailed route, left -0.033 ns at the lockup latch's path alone (run
-  record "ECO with an incremental route"; a third round of the old kind gave -0.183 ns); it has
-  not yet run as a release run;
-- 3 slew pins (a comb memory's BIST address, 0.774 ns against 0.595 ns) and 3 capacitance pins
-  (up to 332 fF against 300 fF) at the slow corner, for the same reason;
-- utilization on the final layout 55.7% against 52% +- 1: the die is the widest that the outline
-  goal allows, and on the final layout the scan flops take 0.457 mm2 of the 0.927 mm2 that the
+- setup -0.226 ns (func, slow, 2 of 16,008 endpoints, 0.356 ns in all): a port-B read hold mux of
+  `u_line_mem4` (an `sg13g2_nand2_2`, the largest NAND, timed in both port-B clocks) drives 356 fF round a corner of the
+  northwest block, and the comb's phase select reaches `current[45]` through gates on 146 and 97 fF
+  either side of the comb row (-0.130 ns); the repair cannot see such detours on its Steiner trees.
+  Commit `92996cb` buffers the slow gates on the paths that still miss after the repair and runs
+  three ECO rounds; as a trial on this run's routed database it gave +0.050 ns of setup, +0.102 ns
+  of hold and no slew or capacitance miss (run record "Buffering of routed paths in the ECO"). It
+  has not run as a release run;
+- capacitance `_110211_/Y` at 321.8 fF against 300 fF at the slow corner (and `fanout7249/X` at
+  305.7 fF in the shift mode), an inverter whose net runs round the comb row and took four antenna
+  diodes in the last ECO round's route; the same trial cleared it;
+- utilization on the final layout 55.6% against 52% +- 1: the die is the widest that the outline
+  goal allows, and on the final layout the scan flops take 0.456 mm2 of the 0.927 mm2 that the
   band allows;
 - two mutants survive within the sign-off bars (the mixer's `product_valid` and the framer's
   `read_done` left unreset); each loads, while its domain is still in reset, the reset value of a
   register that shares its reset, and feeds only registers in that reset, so no port shows the
   difference in functional mode (reasoned, not proven);
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
-  TopMetal2 (a `tool:` row; `scripts/check_signal_layers.tcl` stands in).
+  TopMetal2 (a `tool:` row, tried again in this run; `scripts/check_signal_layers.tcl` stands in).
 
 The power-integrity results (drop maps, EM tables, power of every bench run on the final netlist,
-`make power-integrity`) are from the latest release layout: 75.18 mW in the workload's line
-window, static drop 0.38% on VDD and 0.25% on VSS, worst grid wire 21.6% and worst via 3.6% of the
+`make power-integrity`) are from the latest release layout: 75.01 mW in the workload's line
+window, static drop 0.37% on VDD and 0.25% on VSS, worst grid wire 21.2% and worst via 3.6% of the
 DC limit at the workload's power.
 
 `make views` ran on the latest release layout and read back every view (all 11, `views/readback.txt`
-in the build; the netlist with its SPEF and SDC times to -0.276 ns at the slow corner, as
-sign-off). The integration notes' pad table matches the release layout's DEF.
+in the build; the netlist with its SPEF and SDC times to -0.226 ns at the slow corner, as
+sign-off). Its `final` prerequisite ran the fill and stream merge again, and the stream that it
+rewrote was not compared with the one that sign-off checked. The integration notes' pad table
+matches the release layout's DEF.
 
-`make ci` passed on a clean checkout of commit `ffb4862` (6 passed, 0 failed, 16 minutes); the
-commits after it change only documents, run records and the pending rows.
+`make ci` passed on a clean checkout of commit `2a73c51` (6 passed, 0 failed, about 16 minutes).
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
@@ -101,31 +102,31 @@ outputs leave through a fixed delay (commit `3192e78`), and each line memory tak
 enable from its own one-hot bit (commit `74a6fe3`). Bench, coverage and the mutant bars were met
 again after the last of them.
 
-Figures below come from the latest release run (commit `5e0ae3b`) unless the row names another run.
+Figures below come from the latest release run (commit `2a73c51`) unless the row names another run.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | line point rate (`bench_line_point_cycles`) | at most 320 core cycles | 320 | sign-off bench |
 | bench runs, coverage, mutants | all pass; 90% lines and branches; mutant bars | 16 of 16; 99.6% / 99.5%; 96.7% and 95% against 85% and 70% | sign-off run |
 | die outline | at most 7,830,000 um2 | 2816 x 2780 um, 7,828,480 um2 | `flow/config.mk` |
-| utilization of the free area, final layout | 52% +- 1 | 55.7% (0.975 mm2 of cells in 1.749 mm2; 0.961 mm2 at global route) | floorplan check |
-| setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | -0.405 / -0.003 ns, 55,529 cells (fitted layer RC) | stage reports |
-| setup after routing, every mode and corner | no negative slack | -0.276 ns (func, slow, 3 endpoints); typical, fast and shift pass | sign-off slack |
-| hold, recovery, removal | no negative slack | pass at every corner in both modes (hold +0.109 ns worst) | sign-off slack |
-| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | pass at every corner (setup 0.98 ns, hold 0.58 ns worst) | sign-off slack |
-| slew, capacitance | Liberty's limits | 3 / 3 pins over (slow, both modes), none at typical or fast | sign-off electrical |
-| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | 136.0 ps; 0.38 ns func, 1.16 ns shift | sign-off clocks |
+| utilization of the free area, final layout | 52% +- 1 | 55.6% (0.973 mm2 of cells in 1.749 mm2; 0.961 mm2 at global route) | floorplan check |
+| setup at global route, slow / hold, fast | gate -0.5 / -0.1 ns | +0.010 / +0.021 ns, 55,530 cells (fitted layer RC) | stage reports |
+| setup after routing, every mode and corner | no negative slack | -0.226 ns (func, slow, 2 endpoints); typical, fast and shift pass; +0.050 ns in the trial of commit `92996cb` on this layout | sign-off slack |
+| hold, recovery, removal | no negative slack | pass at every corner in both modes (hold +0.058 ns worst, shift, fast) | sign-off slack |
+| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | pass at every corner (setup 1.04 ns, hold 0.56 ns worst) | sign-off slack |
+| slew, capacitance | Liberty's limits | 0 slew pins; 1 capacitance pin over in func, 2 in shift (slow), none at typical or fast; none in the trial of commit `92996cb` | sign-off electrical |
+| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | 126.8 ps; 0.37 ns func, 1.18 ns shift | sign-off clocks |
 | crossings | every crossing synchronized as stated | pass | sign-off crossings |
 | antennas | none | pass | sign-off antenna |
 | LVS | clean | pass | sign-off LVS |
 | DRC with the main, extra and density rules | clean | pass | sign-off DRC |
-| static IR drop at the workload's power | 1.6% per rail | 0.38% VDD, 0.25% VSS | sign-off IR |
-| power on the peak workload (line window) | reported | 75.18 mW | sign-off power |
-| timing exceptions | each with a written reason | 14 exceptions, 3,136 of 53,824 endpoints excepted | sign-off exceptions |
+| static IR drop at the workload's power | 1.6% per rail | 0.37% VDD, 0.25% VSS | sign-off IR |
+| power on the peak workload (line window) | reported | 75.01 mW | sign-off power |
+| timing exceptions | each with a written reason | 14 exceptions, 3,132 of 53,822 endpoints excepted | sign-off exceptions |
 | signal layers | Metal1 to Metal5 | none above Metal5 | `scripts/check_signal_layers.tcl` |
 | memory BIST on the final netlist | passes; a fault is found | March C- passes on both ports of 8 line memories and on 2 comb memories; a stuck read bit in `u_line_mem5` port B is found | `scripts/bist_netlist.sh` |
 | scan shift, four-state reset, clock trunk, TopMetal2 spacing | pass | pass (8 chains of 907 and 908 bits) | project scripts |
-| supply EM at the workload's power | 40% of the DC limit | 21.6% worst wire, VDD Metal1 (27.0% of the limit at 1.25 x) | `scripts/em_check.py` |
+| supply EM at the workload's power | 40% of the DC limit | 21.2% worst wire, VDD Metal1 (26.6% of the limit at 1.25 x) | `scripts/em_check.py` |
 | hand-off views read back | every view read by a tool | all 11 | `scripts/views.sh` |
 
 ## Using it
