@@ -104,13 +104,18 @@ route: cts
 
 # Metal fill, extraction and the stream with the seal ring and the analog corner's abstract, then
 # front-end fill in the stream alone. build/nerine/final holds what sign-off reads.
+# The flow's stream merge depends on a phony target and runs again on every call, so a final stage
+# whose stream is newer than the routed database and whose inputs are unchanged is left as it is.
+# Otherwise make views, which needs this stage, would rewrite the stream after sign-off.
 final: route $(OBJECTS)/sealring.gds $(OBJECTS)/nerine_analog.gds
 	$(if $(call changed,final,$(FINAL_INPUTS)),$(ORFS) clean_finish)
-	$(ORFS) finish
-	mkdir -p $(BUILD)/final
-	$(PYTHON_EXE) $(ROOT)/flow/tile_fill.py $(RESULTS)/6_final.gds $(BUILD)/final/6_final.gds --threads $(NUM_CORES)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
-		$(RESULTS)/scan_chains.txt $(OBJECTS)/nerine_analog.gds $(BUILD)/final/
+	if [ -n "$(call changed,final,$(FINAL_INPUTS))" ] || [ ! -f $(BUILD)/final/6_final.gds ] || \
+		[ $(RESULTS)/5_route.odb -nt $(BUILD)/final/6_final.gds ]; then \
+		$(ORFS) finish && mkdir -p $(BUILD)/final && \
+		$(PYTHON_EXE) $(ROOT)/flow/tile_fill.py $(RESULTS)/6_final.gds $(BUILD)/final/6_final.gds \
+			--threads $(NUM_CORES) && \
+		cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+			$(RESULTS)/scan_chains.txt $(OBJECTS)/nerine_analog.gds $(BUILD)/final/; fi
 	$(call keep_digest,final,$(FINAL_INPUTS))
 
 # the analog corner's layout abstract: outline, pins and obstructions, no devices
