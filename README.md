@@ -90,7 +90,8 @@ DC limit at the workload's power.
 `make views` ran on the latest release layout and read back every view (all 11, `views/readback.txt`
 in the build; the netlist with its SPEF and SDC times to -0.226 ns at the slow corner, as
 sign-off). Its `final` prerequisite ran the fill and stream merge again, and the stream that it
-rewrote was not compared with the one that sign-off checked. The integration notes' pad table
+rewrote was not compared with the one that sign-off checked. From commit `2b233dd` on, the final
+stage leaves an up-to-date stream as it is. The integration notes' pad table
 matches the release layout's DEF.
 
 `make ci` passed on a clean checkout of commit `2a73c51` (6 passed, 0 failed, about 16 minutes).
