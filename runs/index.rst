@@ -321,3 +321,12 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      -
      - Buffering of routed paths in the ECO
+   * - release run of closure round seven (commit ``92996cb``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream
+     - -0.257 (sign-off, func, slow)
+     - -0.33
+     - +0.033 (sign-off hold reports, shift, fast)
+     - 0
+     - 0
+     - 0.961 (global route)
+     - Release run of closure round seven

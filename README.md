@@ -67,11 +67,15 @@ Open, each with its figure, cause and attempts in `signoff/pending`:
   either side of the comb row (-0.130 ns); the repair cannot see such detours on its Steiner trees.
   Commit `92996cb` buffers the slow gates on the paths that still miss after the repair and runs
   three ECO rounds; as a trial on this run's routed database it gave +0.050 ns of setup, +0.102 ns
-  of hold and no slew or capacitance miss (run record "Buffering of routed paths in the ECO"). It
-  has not run as a release run;
+  of hold and no slew or capacitance miss (run record "Buffering of routed paths in the ECO"). Its
+  own release run (run record "Release run of closure round seven", not a hand-off release) closed
+  the port-B path but left the comb's path at -0.257 ns: each ECO round repaired it on the
+  session's estimate and the route of the round's changes undid it;
 - capacitance `_110211_/Y` at 321.8 fF against 300 fF at the slow corner (and `fanout7249/X` at
   305.7 fF in the shift mode), an inverter whose net runs round the comb row and took four antenna
-  diodes in the last ECO round's route; the same trial cleared it;
+  diodes in the last ECO round's route; the same trial cleared it, and the release run of round
+  seven left `fanout7249/X` alone (312.2 fF, shift mode), on a net that is constant in the
+  functional mode in which the ECO checks slew and capacitance;
 - utilization on the final layout 55.6% against 52% +- 1: the die is the widest that the outline
   goal allows, and on the final layout the scan flops take 0.456 mm2 of the 0.927 mm2 that the
   band allows;
@@ -94,7 +98,9 @@ rewrote was not compared with the one that sign-off checked. From commit `2b233d
 stage leaves an up-to-date stream as it is. The integration notes' pad table
 matches the release layout's DEF.
 
-`make ci` passed on a clean checkout of commit `2a73c51` (6 passed, 0 failed, about 16 minutes).
+`make ci` passed on clean checkouts of commits `2a73c51` and `d9312ed` (6 passed, 0 failed, about
+16 minutes each); the commits after `d9312ed` change only documents, run records and the pending
+rows.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
