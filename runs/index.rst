@@ -325,8 +325,8 @@ judged. Area is standard-cell area.
      - sign-off run on the filled stream
      - -0.257 (sign-off, func, slow)
      - -0.33
-     - +0.033 (sign-off hold reports, shift, fast)
+     - +0.033 (sign-off, shift, fast)
      - 0
      - 0
-     - 0.961 (global route)
+     - 0.961 (global route), 0.973 (final)
      - Release run of closure round seven

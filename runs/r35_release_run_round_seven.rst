@@ -57,9 +57,12 @@ Next: a crossing through the comb row (the two comb memories are a 1,589 um wall
 band with one 20 um gap), or the comb's select logic kept on one side of it; the routed-net
 buffering run with the shift constraints as well.
 
-Hold met at every corner in both modes, +0.033 ns at worst (shift, fast, from the sign-off hold
-reports). Of the sign-off command's checks, lock, design, antenna, structure, size, placement,
-equivalence, crossings, bench, grid, parasitics, corners and coverage had passed and routing was
-open on its top-layer row when this record was written; the rest of that run and the project's
-scripts had not finished, and the hand-off views and power-integrity reports were not made from
-it.
+Hold met at every corner in both modes, +0.033 ns at worst (shift, fast). The sign-off command
+ended::
+
+    SIGNOFF OPEN nerine (not signed off): 26 passed; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+with DRC, LVS, antennas, IR, power (75.01 mW), gate-level simulation and the rest passing, 0.973
+mm2 of cells, and routing open on its top-layer row alone. Of the project's scripts the EM check
+had passed when this record was written, and the others had not finished. The hand-off views and
+power-integrity reports were not made from this run.
