@@ -63,6 +63,9 @@ ended::
     SIGNOFF OPEN nerine (not signed off): 26 passed; open: routing, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 with DRC, LVS, antennas, IR, power (75.01 mW), gate-level simulation and the rest passing, 0.973
-mm2 of cells, and routing open on its top-layer row alone. Of the project's scripts the EM check
-had passed when this record was written, and the others had not finished. The hand-off views and
-power-integrity reports were not made from this run.
+mm2 of cells, and routing open on its top-layer row alone. The project's scripts ended::
+
+    signoff scripts: 8 passed, 1 failed (floorplan)
+    check utilization: FAIL (55.6% of 1.749 mm2 free, 0.973 mm2 of cells, target 52.0 +- 1.0)
+
+The hand-off views and power-integrity reports were not made from this run.
