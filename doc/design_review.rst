@@ -202,3 +202,13 @@ through the same way before the design was changed.
      - The view is generated to the corner inside the floorplan's core box and placed as the
        keep-out, with a check of view, model and RTL instance against the corner.
      - ``make analog-views``, floorplan check
+   * - comb row over the southeast block
+     - The comb macros' row (1,589 um, pins north) sat one halo above the southeast block and
+       reached 200 um west of it. The comb's staging registers were placed under that end, and the
+       word select into ``current`` was routed round it (release run of closure round seven: setup
+       -0.257 ns at ``current[45]``, through gates on 92 to 239 fF).
+     - medium
+     - The row lies under the northwest block, flush with its west edge and sharing its halo, with
+       its pins south to the middle band, which is then open below it from the west core edge to
+       the east. Its Metal5 straps sit where they cross both of its supply pins in that orientation.
+     - floorplan check (pin sides, halos, supplies); sign-off slack and electrical checks

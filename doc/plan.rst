@@ -832,10 +832,11 @@ TopMetal1 in its LEF only.
   their pins on one edge.
 * The framer sits at the east mouth of the southeast block's channel beside the uplink pads. The
   northwest block's read data leave its wrappers' flops at its channel and cross to the framer.
-* The comb macros lie side by side at the foot of the middle band, one halo above the southeast
-  block and flush with the core's east edge, with their pins facing north to the integrators.
-  Centred on the core, the row would leave the southwest logic only a narrow corridor west of it
-  on its way north.
+* The comb macros lie side by side at the top of the middle band, under the northwest block and
+  flush with its west edge, and share one halo with it. Their pins face south to the integrators
+  and the comb's staging registers, so the band below the row is open from the west core edge to
+  the east. At the foot of the band, over the southeast block, the row reached 200 um west of that
+  block, and the nets from the staging registers placed under that end were routed round it.
 * The DSP logic (FIFO read side, NCOs, mixers, loops, integrators) fills the middle band and the
   southwest, next to the ADC pads. Each ADC input flop is placed and fixed in the core row facing
   its pad before global placement, so every one is within 100 um of its pad.

@@ -103,28 +103,33 @@ set block_height [expr { [snap [expr { $line_height + $pin_channel }] 0 $row_y 1
 
 # southeast block, flush with the core's east and south edges
 set southeast_x [snap [expr { $core_x1 - $block_width }] $core_x0 $site_x -1]
-set southeast [place_line_block [lrange $line_memories 0 3] $southeast_x $core_y0]
+place_line_block [lrange $line_memories 0 3] $southeast_x $core_y0
 
 # northwest block, flush with the north edge and set in from the west edge for the adc input registers
 set northwest_x [snap [expr { $core_x0 + $west_setback }] $core_x0 $site_x 1]
 set northwest_y [snap [expr { $core_y1 - $block_height }] $core_y0 $row_y -1]
-place_line_block [lrange $line_memories 4 7] $northwest_x $northwest_y
+set northwest [place_line_block [lrange $line_memories 4 7] $northwest_x $northwest_y]
 
-# Comb memories side by side at the foot of the middle band, pins north to the integrators, flush
-# with the east edge over the southeast block. Centred, the row would leave the southwest logic
-# only a narrow corridor west of it on its way north.
+# Comb memories side by side at the top of the middle band, under the northwest block and flush
+# with its west edge, pins south to the integrators. The two share one halo with the block above.
+# At the foot of the band, over the southeast block, the row reached 200 um west of that block,
+# and the staging registers placed under its west end sent the comb's word select round it
+# (-0.257 ns at current[45] in the release run of closure round seven). Here the band below the
+# row is open from the west edge to the east, and the row's east end leaves 430 um of the band
+# open up to the analog corner.
 set comb_width [macro_width [lindex $comb_memories 0]]
 set comb_height [macro_height [lindex $comb_memories 0]]
 set comb_step [snap [expr { $comb_width + $halo }] 0 $site_x 1]
-set comb_x [snap [expr { $core_x1 - $comb_step - $comb_width }] $core_x0 $site_x -1]
-set comb_y [snap [expr { [lindex $southeast 3] + $halo }] $core_y0 $row_y 1]
-place_at [lindex $comb_memories 0] $comb_x $comb_y MX
-place_at [lindex $comb_memories 1] [expr { $comb_x + $comb_step }] $comb_y MX
+set comb_x [lindex $northwest 0]
+set comb_y [snap [expr { [lindex $northwest 1] - $halo - $comb_height }] $core_y0 $row_y -1]
+place_at [lindex $comb_memories 0] $comb_x $comb_y R0
+place_at [lindex $comb_memories 1] [expr { $comb_x + $comb_step }] $comb_y R0
+set comb_x1 [expr { $comb_x + $comb_step + $comb_width }]
 set comb_y1 [expr { $comb_y + $comb_height }]
-keep_out [expr { $comb_x - $halo }] [expr { $comb_y - $halo }] $core_x1 $comb_y
+keep_out [expr { $comb_x - $halo }] $comb_y1 [expr { $comb_x1 + $halo }] [expr { $comb_y1 + $halo }]
 keep_out [expr { $comb_x - $halo }] $comb_y $comb_x $comb_y1
 keep_out [expr { $comb_x + $comb_width }] $comb_y [expr { $comb_x + $comb_step }] $comb_y1
-keep_out [expr { $comb_x + $comb_step + $comb_width }] $comb_y $core_x1 $comb_y1
+keep_out $comb_x1 $comb_y [expr { $comb_x1 + $halo }] $comb_y1
 
 # The analog team keeps the die's northeast corner, a quarter of its width and a third of its
 # height. Its block fills that corner inside the core, pins south to the logic, and the corner is

@@ -131,12 +131,22 @@ foreach inst [$block getInsts] {
 
 # Memories: their VDD!, VDDARRAY! and VSS! pins run north to south on Metal4, so Metal5 straps
 # cross each memory and rise to the core's TopMetal1 straps.
-define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -cells {RM_IHPSG13_.*} \
+define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -cells {RM_IHPSG13_2P_.*} \
   -grid_over_boundary
 add_pdn_stripe -grid {memories} -layer {Metal5} -width {3.0} -spacing {3.0} -pitch {30.0} \
   -offset {6.0}
 add_pdn_connect -grid {memories} -layers {Metal4 Metal5}
 add_pdn_connect -grid {memories} -layers {Metal5 TopMetal1}
+
+# The comb memories stand with their pins south, so VDD! covers their lower 38.8 um and VDDARRAY!
+# their upper 18.9 um. Straps at the line memories' offset left VDDARRAY! unconnected (PSM-0069 in
+# the floorplan check), so here each VDD strap crosses one of the two.
+define_pdn_grid -name {comb_memories} -voltage_domains {CORE} -macro -cells {RM_IHPSG13_1P_.*} \
+  -grid_over_boundary
+add_pdn_stripe -grid {comb_memories} -layer {Metal5} -width {3.0} -spacing {3.0} -pitch {30.0} \
+  -offset {16.0}
+add_pdn_connect -grid {comb_memories} -layers {Metal4 Metal5}
+add_pdn_connect -grid {comb_memories} -layers {Metal5 TopMetal1}
 
 # analog corner: its TopMetal1 supply pins meet the core's TopMetal2 straps
 define_pdn_grid -name {analog} -voltage_domains {CORE} -macro -cells {nerine_analog}

@@ -334,7 +334,10 @@ set repair_failed [catch {
     } else {
       repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
     }
-    if { $eco_kind == "setup" || $eco_kind == "recover" } {
+    # The shift session checks the nets that are constant in the functional mode, the scan enable's
+    # fanout tree among them (fanout7249 at 312 fF in the shift mode alone in the release run of
+    # closure round seven).
+    if { $eco_kind != "hold" } {
       repair_routed_misses
     }
     if { $eco_kind == "hold" } {

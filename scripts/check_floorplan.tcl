@@ -181,7 +181,7 @@ foreach inst $macros {
   if { [string match RM_IHPSG13_2P_1024x32* $master] } {
     lappend line_memories $inst
   } elseif { [string match RM_IHPSG13_1P_64x64* $master] } {
-    if { $edge != "north" } {
+    if { $edge != "south" } {
       lappend orientation_faults "[$inst getName] pins $edge"
     }
   } elseif { $master == "nerine_analog" } {
