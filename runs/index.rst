@@ -330,3 +330,12 @@ judged. Area is standard-cell area.
      - 0
      - 0.961 (global route), 0.973 (final)
      - Release run of closure round seven
+   * - trial: comb row under the northwest block (commit ``2fe6397`` without its strap grid)
+     - global route
+     - +0.099 (global route, func, slow)
+     - 0
+     - +0.065 (global route, fast)
+     - 0
+     -
+     - 0.950 (global route)
+     - Comb row under the northwest block
