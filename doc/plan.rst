@@ -924,7 +924,10 @@ The ring is a rectangle round the whole core box, not the L, so no ring runs alo
 block's west and south edges. It joins the pad ring's core supply rails at every pad cell, which the
 VDD and VSS pads feed. The cell rails join the TopMetal1 straps through via stacks. The SRAMs'
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run north to south on Metal4, so the Metal5 straps cross
-each macro, join those pins and rise to the TopMetal1 straps. An obstruction keeps the core's
+each macro, join those pins and rise to the TopMetal1 straps. Over a line memory the VDD straps
+begin 10.5 and 40.5 um above the macro's lower edge. The comb memories stand with their pins
+south, so ``VDDARRAY!`` takes their upper 18.9 um, and their VDD straps begin 20.5 and 50.5 um above
+the lower edge, one across each of ``VDD!`` and ``VDDARRAY!``. An obstruction keeps the core's
 TopMetal1 straps off the analog block, whose own TopMetal1 carries two supply bars per net. The
 TopMetal2 straps cross the block and join those bars: at the 2816 um die seven straps of each net
 cross it, with 14 arrays of 2 x 4 cuts per net.

@@ -37,10 +37,11 @@ round seven. The floorplan check failed on the supplies::
     [ERROR PSM-0069] Check connectivity failed on VDD.
     check supplies: FAIL (1 faults {VDD: PSM-0069})
 
-In this orientation VDDARRAY! covers the upper 18.9 um of each comb memory, and the line
-memories' Metal5 straps (offset 6 um, pitch 30 um from the macro's lower edge) missed it. The
-comb memories have a strap grid of their own with a 16 um offset, so each VDD strap crosses one of
-VDD! and VDDARRAY!. The floorplan stage with that grid left no unconnected shape (128 before).
+In this orientation VDDARRAY! covers the upper 18.9 um of each comb memory (45.5 to 64.4 um
+above its lower edge), and the line memories' Metal5 strap grid put the comb's VDD straps at 10.5
+and 40.5 um, both below it. The comb memories have a strap grid of their own with a 10 um larger
+offset, which puts their VDD straps at 20.5 and 50.5 um, one across each of VDD! and VDDARRAY!. The
+floorplan stage with that grid left no unconnected shape (128 before).
 
 .. list-table::
    :header-rows: 1
