@@ -37,7 +37,7 @@ stage_report = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl REPORT_STAGE
 	grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(3)_$(2).log
 
 .PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean \
-	analog-views bist-netlist activity power-integrity
+	analog-views bist-netlist activity power-integrity prove
 
 all: final
 
@@ -153,6 +153,12 @@ power-integrity:
 # memory BIST on the final netlist, and the same run with one memory fault
 bist-netlist: final
 	scripts/bist_netlist.sh $(BUILD)/final/6_final.v
+
+# the reset mutants of the mixer and the framer proven unobservable at the ports, and a control
+# mutant of each that must fail
+FORMAL ?= $(ROOT)/build/formal
+prove:
+	tests/formal/prove.sh $(FORMAL)
 
 # Hand-off views from the final layout and the sign-off run's parasitics: stream, abstract,
 # netlist, a timing model and parasitics per corner and the constraints of each mode, each read
