@@ -22,6 +22,7 @@ step() {
 step model python3 model/test_model.py
 step lint scripts/lint.sh
 step function signoff run signoff/nerine.toml --only lock,design,bench,coverage,mutants -j 8
+step prove make --no-print-directory prove
 step place make place
 step early signoff run signoff/nerine.toml --early build/nerine/place/3_place.odb -j 8
 step floorplan make check-floorplan
