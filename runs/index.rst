@@ -339,3 +339,12 @@ judged. Area is standard-cell area.
      -
      - 0.950 (global route)
      - Comb row under the northwest block
+   * - release run of closure round eight (commit ``2fe6397``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream
+     - +0.015 (sign-off, func, slow)
+     - 0
+     - +0.046 (sign-off, fast)
+     - 0
+     - 0
+     - 0.950 (global route), 0.961 (final)
+     - Release run of closure round eight
