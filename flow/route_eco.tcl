@@ -142,7 +142,38 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef.$corner
 }
 
-if { $eco_kind == "shift" || $eco_kind == "hold" } {
+# In the shift mode every register is reached from rst_n and scan_en, so the clock of each one
+# must arrive within 1.2 ns of their mean. A register on the falling edge reads half a period late
+# in its rise arrival.
+proc clock_arrival { pin half_period } {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival > $half_period } {
+    set arrival [expr { $arrival - $half_period }]
+  }
+  return $arrival
+}
+
+if { $eco_kind == "shift" } {
+  set half_period [expr { [get_property [get_clocks core_clk] period] / 2.0 }]
+  set clock_pins {}
+  set total 0.0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if { [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend clock_pins $pin
+      set total [expr { $total + [clock_arrival $pin $half_period] }]
+    }
+  }
+  set mean [expr { $total / [llength $clock_pins] }]
+  set spread 0
+  foreach pin $clock_pins {
+    if { abs([clock_arrival $pin $half_period] - $mean) > 1.1 } {
+      incr spread
+    }
+  }
+  set before [dict create hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+    hold_tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] clock_spread $spread]
+  set clean [expr { [dict get $before hold] >= 0.0 && $spread == 0 }]
+} elseif { $eco_kind == "hold" } {
   set before [dict create hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
     hold_tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]]
   set clean [expr { [dict get $before hold] >= 0.0 }]
@@ -250,6 +281,7 @@ proc repair_routed_misses { } {
   utl::info FLW 78 "eco: $found pins above 90% of their limit after the repair, $count buffers added"
 }
 set routed_buffers 0
+set rewired_nets {}
 
 # The same holds for setup. In the release run of commit 2a73c51 the repair stopped at -0.232 ns on
 # two paths whose gates drive nets routed round a memory: a port-B read hold mux (an
@@ -343,22 +375,16 @@ set repair_failed [catch {
     if { $eco_kind == "hold" } {
       repair_with_reach repair_timing -hold -hold_margin 0.1 -verbose
     } elseif { $eco_kind == "shift" } {
-      # In the shift mode every register is reached from rst_n and scan_en, so the clock of each one
-      # must arrive within 1.2 ns of their mean. The port-B flop of u_line_mem4 that marks a finished
-      # read sat alone on an early leaf of the port-B tree (1.39 ns before the mean at the slow corner
-      # in the release run). Such a register gets buffers on its own clock branch until it is within
-      # 0.9 ns.
-      set clock_pins {}
-      set total 0.0
-      foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-        if { [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] } {
-          lappend clock_pins $pin
-          set total [expr { $total + [get_property $pin arrival_max_rise] }]
-        }
-      }
-      set mean [expr { $total / [llength $clock_pins] }]
+      # The port-B flop of u_line_mem4 that marks a finished read sat alone on an early leaf of the
+      # port-B tree (1.39 ns before the mean at the slow corner in the release run). Such a register
+      # gets buffers on its own clock branch until it is within 0.9 ns.
+      # A register on the falling edge takes the core clock pad's fall, which is about 1.06 ns slower
+      # than its rise at the slow corner, and the port-B clock switch's b_enable came 1.53 ns after
+      # the mean in the release run of closure round eight. A register more than 1.1 ns late takes
+      # its clock from an earlier buffer of its branch instead, through its own clock inverter where
+      # it has one, until it is within 0.6 ns.
       foreach pin $clock_pins {
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [clock_arrival $pin $half_period]
         if { $arrival >= $mean - 1.1 } {
           continue
         }
@@ -366,9 +392,36 @@ set repair_failed [catch {
           set net [get_full_name [get_nets -of_objects $pin]]
           insert_buffer -net $net -load_pins [list $pin] -buffer_cell sg13g2_buf_1 \
             -buffer_name shift_skew_[incr ::skew_buffers] -net_name shift_skew_net_$::skew_buffers
-          set arrival [get_property $pin arrival_max_rise]
+          set arrival [clock_arrival $pin $half_period]
         }
         utl::info FLW 77 "eco shift round $eco_round: [get_full_name $pin] clocked at [format %.3f $arrival] ns, mean [format %.3f $mean] ns"
+      }
+      foreach pin $clock_pins {
+        set arrival [clock_arrival $pin $half_period]
+        if { $arrival <= $mean + 1.1 } {
+          continue
+        }
+        set tap $pin
+        set driver [get_pins -of_objects [get_nets -of_objects $tap] -filter "direction==output"]
+        set driver_cell [get_cells -of_objects $driver]
+        if { [string match sg13g2_inv_* [get_property $driver_cell ref_name]]
+             && [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]] == 1 } {
+          set tap [get_pins -of_objects $driver_cell -filter "direction==input"]
+        }
+        for { set step 1 } { $step <= 10 && $arrival > $mean + 0.6 } { incr step } {
+          set driver [get_pins -of_objects [get_nets -of_objects $tap] -filter "direction==output"]
+          set driver_cell [get_cells -of_objects $driver]
+          if { ![string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
+            break
+          }
+          set upstream [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]]
+          set old_net [get_nets -of_objects $tap]
+          disconnect_pin $old_net $tap
+          connect_pin $upstream $tap
+          lappend ::rewired_nets [get_full_name $old_net] [get_full_name $upstream]
+          set arrival [clock_arrival $pin $half_period]
+        }
+        utl::info FLW 80 "eco shift round $eco_round: [get_full_name $pin] clocked from [get_full_name [get_nets -of_objects $tap]] at [format %.3f $arrival] ns, mean [format %.3f $mean] ns"
       }
       # Chain hops on one leaf have about 0.15 to 0.2 ns of shift hold at the fast corner (0.2 ns
       # of margin buffered 5,588 of them in the release run), and the paths that miss are those
@@ -412,7 +465,15 @@ if { $repair_failed } {
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_eco.tcl >@ stdout 2>@ stderr
   exit
 }
-if { $eco_kind == "shift" || $eco_kind == "hold" } {
+if { $eco_kind == "shift" } {
+  set spread 0
+  foreach pin $clock_pins {
+    if { abs([clock_arrival $pin $half_period] - $mean) > 1.1 } {
+      incr spread
+    }
+  }
+  set after [dict create hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] clock_spread $spread]
+} elseif { $eco_kind == "hold" } {
   set after [dict create hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
 } else {
   set after [dict create setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
@@ -438,6 +499,13 @@ dict for {name state} [cell_states $block] {
       }
     }
   }
+}
+foreach name [lsort -unique $rewired_nets] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
 }
 utl::info FLW 72 "eco $eco_kind round $eco_round: $changed cells new, moved or resized"
 

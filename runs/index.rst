@@ -348,3 +348,13 @@ judged. Area is standard-cell area.
      - 0
      - 0.950 (global route), 0.961 (final)
      - Release run of closure round eight
+   * - trial: a fourth ECO round with the falling-edge clock taps on the routed database of
+       ``2fe6397``
+     - final stage; sign-off slack, electrical, clocks and antenna only
+     - +0.016 (sign-off, func, slow)
+     - 0
+     - +0.046 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     -
+     - Port skew of a falling-edge register
