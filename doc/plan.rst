@@ -1036,12 +1036,13 @@ slew misses after it in the release run of the closure).
 The repair judges a net by its Steiner tree, so a net that the router took round a memory row
 reads short to it and keeps its misses. The BIST address of a comb memory ran 1.3 mm round the
 east end of the comb row and reached the macro pin at 0.72 ns against its 0.595 ns limit through
-both rounds of the trial. After its repair, the setup and recover sessions therefore give each
-load pin above 90% of its slew limit on the extraction an ``sg13g2_buf_4`` of its own beside the
+both rounds of the trial. After its repair, the setup, shift and recover sessions therefore give
+each load pin above 90% of its slew limit on the extraction an ``sg13g2_buf_4`` of its own beside the
 pin, and each driver above 90% of its capacitance limit an ``sg13g2_buf_8`` beside it that takes
 over the net. The margin covers the change that routing a round's repairs brings to nets nearby
 (a gate across the comb row read under its limit after one round's repair and 316 fF against
-300 fF after its route). Clock nets are left to the tree's own repair, and the pads' board
+300 fF after its route). The shift session covers the nets that are constant in the functional
+mode, such as the scan enable's fanout tree. Clock nets are left to the tree's own repair, and the pads' board
 loads (2 pF on the uplink) to their own limits. Setup has the same blind spot: in the release run
 of closure round six the repair stopped at -0.232 ns on a port-B read hold mux (an
 ``sg13g2_nand2_2``, the largest NAND) driving 356 fF round a corner of the northwest block, with
@@ -1059,4 +1060,11 @@ chain hop within one leaf has 0.15 to 0.2 ns of hold at the fast corner, so the 
 scan inputs. In the shift mode every register is reached from ``rst_n`` and ``scan_en``, so its
 clock must arrive within 1.2 ns of the mean over all registers. A register more than 1.1 ns early
 gets ``sg13g2_buf_1`` cells on its own clock branch until it is within 0.9 ns (four for
-``u_line_mem4.b_read_done``, which sits alone on an early leaf of the port-B tree).
+``u_line_mem4.b_read_done``, which sits alone on an early leaf of the port-B tree). A register
+more than 1.1 ns late takes its clock from an earlier buffer of its branch, one level at a time
+and through its own clock inverter where it has one, until it is within 0.6 ns. The port-B clock
+switch's ``b_enable``, on the falling clock edge, needed this on the layout of closure round
+eight (1.53 ns late), because the core clock pad's fall is about 1.06 ns slower than its rise at
+the slow corner. A register on the falling edge is
+measured from its own edge, and the shift session runs whenever a register is more than 1.1 ns
+off, even with hold met.
