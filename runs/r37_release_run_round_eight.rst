@@ -30,10 +30,11 @@ Detailed routing left -0.178 ns, where round seven's had left -3.684 ns, and the
     [INFO FLW-0070] eco setup round 3 on the extracted wires: setup -0.002 tns -0.002 slew 0 capacitance 0
     [INFO FLW-0073] eco setup round 3 after the repair: setup 0.019 slew 0 capacitance 0
 
-The setup repair stops short of its 0.3 ns margin at the scan hops into the synchronizers'
-first stages (``u_link_reset.rst_out`` and the ADC input flops' scan inputs), which sizing cannot
-shorten further. The shift session's buffering of routed nets found 20 pins above 90% of their
-limit in each round and passed over all of them (pads, port nets or clock nets).
+The setup repair stops short of its 0.3 ns margin at scan hops into the scan inputs of the link
+reset synchronizer's output flop (``u_link_reset.rst_out``) and of the ADC input flops, which it
+could not shorten further by sizing. The shift session's buffering of routed nets found 20 pins
+above 90% of their limit in rounds one and two and passed over all of them (pads, port nets or
+clock nets). In round three shift hold was met, so that session had nothing to do.
 
 Clocks
 ------
