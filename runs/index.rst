@@ -358,3 +358,13 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      -
      - Port skew of a falling-edge register
+   * - trial: the three ECO rounds of the release flow at commit ``f16e103`` from the detailed route
+       of ``2fe6397``
+     - final stage; sign-off slack, electrical, clocks and antenna only
+     - +0.042 (sign-off, func, slow)
+     - 0
+     - +0.036 (sign-off, fast)
+     - 0
+     - 0 (detailed route)
+     -
+     - Port skew of a falling-edge register

@@ -59,7 +59,28 @@ antenna checks::
      - 131.6 ps
 
 The slack and electrical checks of the trial failed only on the pending rows of its checkout,
-which nothing under them failed. The trial ran on a database that a release run had left, not
-from a clean checkout, and DRC, LVS, IR, power and the project's scripts did not run on it. In a
-release run the change acts in the first round's shift session, whose hold misses, and again in
-any later round whose spread is over.
+which nothing under them failed.
+
+The release flow's rounds
+-------------------------
+
+Synthesis through detailed routing repeats exactly from the same inputs, so the release flow with
+the change differs from the run of round eight only in its ECO. The three ECO rounds of ``make
+route`` (ten threads, as in the release run) were run again with commit ``f16e103`` from that
+run's detailed route (``5_3_fillcell.odb``), then the final stage and the same four checks. The
+first round's shift session moved ``b_enable``; the third round found nothing to repair and the
+loop stopped::
+
+    [INFO FLW-0080] eco shift round 1: u_core.u_line_b_clk_switch.b_enable$_DFF_NN0_/CLK clocked from clknet_3_4_0_core_clk_tree7439_regs at 3.413 ns, mean 2.918 ns
+    [INFO FLW-0070] eco setup round 3 on the extracted wires: setup 0.042 tns 0.000 slew 0 capacitance 0
+    [INFO FLW-0070] eco shift round 3 on the extracted wires: hold 0.036 hold_tns 0.000 clock_spread 0
+    PASS  electrical   19 of 19 items passed, 66 s
+    PASS  slack        54 of 54 items passed, 66 s
+    fail pending/port_skew/shift/*: nothing fails under the pending row nerine:clocks:port_skew/shift/*: remove the row
+
+Port skew in the shift mode was 1.029, 0.962 and 0.875 ns at the slow, typical and fast corners
+(``a_enable``), setup +0.042 ns, hold +0.036 ns, clock slew at typical 130.8 ps, and no slew or
+capacitance pin was over. The pending row of the port skew is removed.
+
+Neither run started from a clean checkout, and DRC, LVS, IR, power and the project's scripts did
+not run on their layouts. The next release run is expected to repeat the second one.

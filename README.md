@@ -68,14 +68,16 @@ row under the northwest block" and "Release run of closure round eight"):
   In test mode the synchronizers are bypassed, so a tester reset with the clock stopped would show
   both; the bench does not apply one.
 
-Open, each with its figure, cause and attempts in `signoff/pending`:
+Open (the last two with their figures, causes and attempts in `signoff/pending`):
 
-- port skew in the shift mode, 1.533 ns at the slow corner and 1.277 ns at typical against 1.2 ns,
-  at one register: the port-B clock switch's `b_enable`, on the falling clock edge, takes the core
-  clock pad's fall, about 1.06 ns slower than its rise. The ECO's shift session now gives a
-  register more than 1.1 ns late its clock from an earlier buffer of its branch (run record "Port
-  skew of a falling-edge register", with its trial on this run's routed database); no release
-  run has used it yet;
+- port skew in the shift mode, 1.533 ns at the slow corner and 1.277 ns at typical against 1.2 ns
+  in this run, at one register: the port-B clock switch's `b_enable`, on the falling clock edge,
+  takes the core clock pad's fall, about 1.06 ns slower than its rise. From commit `f16e103` on,
+  the ECO's shift session gives a register more than 1.1 ns late its clock from an earlier buffer
+  of its branch. The release flow's three ECO rounds at that commit, run again from this run's
+  detailed route, passed the slack, electrical, clocks and antenna checks (port skew 1.029 ns,
+  setup +0.042 ns, hold +0.036 ns; run record "Port skew of a falling-edge register"), so the
+  pending row is removed; no release run from a clean checkout has confirmed it yet;
 - utilization on the final layout 54.9% against 52% +- 1: the die is the widest that the outline
   goal allows, and the scan flops take 0.457 mm2 of the 0.926 mm2 that the band allows;
 - the sign-off command's top-layer check, which cannot judge a die whose ports are bond pads on
@@ -119,7 +121,7 @@ names another run.
 | hold, recovery, removal | no negative slack | pass at every corner in both modes (hold +0.046 ns worst, fast) | sign-off slack |
 | uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | pass at every corner (setup 1.01 ns, hold 0.67 ns worst) | sign-off slack |
 | slew, capacitance, fanout | Liberty's limits | no pin over at any corner in either mode | sign-off electrical |
-| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | 131.0 ps; 0.40 ns func; **1.53 ns shift (slow), 1.28 ns (typical)** | sign-off clocks |
+| clock slew at typical, port skew | 150 ps; 0.5 ns func, 1.2 ns shift | 131.0 ps; 0.40 ns func; **1.53 ns shift (slow), 1.28 ns (typical)**; 1.03 ns in the trial of commit `f16e103` | sign-off clocks |
 | crossings | every crossing synchronized as stated | pass | sign-off crossings |
 | antennas | none | pass | sign-off antenna |
 | LVS | clean | pass | sign-off LVS |
