@@ -96,9 +96,9 @@ rewrote was not compared with the one that sign-off checked. From commit `2b233d
 stage leaves an up-to-date stream as it is. The integration notes' pad table matches the release
 1.0 layout's DEF.
 
-`make ci` passed on clean checkouts of commits `de15eb6` and `1aeb3d0` (7 passed, 0 failed, 15
-and 14 minutes, with `make prove` among them); the commits after `1aeb3d0` change only documents,
-run records and the pending rows.
+`make ci` passed on clean checkouts of commits `de15eb6`, `1aeb3d0` and `cb28ae7` (7 passed, 0
+failed, 14 to 15 minutes each, with `make prove` among them); the commit after `cb28ae7` changes
+only this file.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
