@@ -368,3 +368,21 @@ judged. Area is standard-cell area.
      - 0 (detailed route)
      -
      - Port skew of a falling-edge register
+   * - release run of release 1.1 (commit ``f20a7e6``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream
+     - +0.042 (sign-off, func, slow)
+     - 0
+     - +0.036 (sign-off, fast)
+     - 0
+     - 0
+     - 0.950 (global route), 0.961 (final)
+     - Release run of release 1.1
+   * - trial: clock tree leaf buffers ``sg13g2_buf_4`` on the placed database of ``2fe6397``
+     - global route
+     - +0.048 (global route, func, slow)
+     - 0
+     - +0.029 (global route, fast)
+     - 0
+     -
+     - 0.943 (global route)
+     - Clock tree leaf buffers
