@@ -206,13 +206,13 @@ The current that the grid can deliver to the bars was worked out as follows.
 
 1. The flow built the floorplan of the 2816 x 2780 um die with the block in its corner and the
    grid of ``flow/pdn.tcl`` (``scripts/analog_supply.py`` on the floorplan of the release run of
-   closure round six).
+   release 1.1).
 2. OpenROAD's IR solver ran on that grid with each net fed at the bond pads of its six pads, the
    layer resistances of the technology LEF, and a probe current of 100 mA drawn by the block alone.
    The block's current enters through the TopVia2 arrays on its bars.
 3. The block's drop and the current in every grid wire and via scale with the block's current, and
-   they add to the core's own. The core's figures come from the sign-off run of the release
-   layout of commit ``2a73c51`` (run record "Release run of closure round six"). Its worst drop
+   they add to the core's own. The core's figures come from the sign-off run of release 1.1, on
+   the layout of commit ``f20a7e6`` (run record "Release run of release 1.1"). Its worst drop
    on each rail, and its largest share of the DC limit on each layer, are taken to fall where the
    block's do, which gives a lower bound.
 4. The allowed current is the smaller of the room left under 19.2 mV divided by the block's drop
@@ -229,30 +229,30 @@ The current that the grid can deliver to the bars was worked out as follows.
      - 26.30 mV
      - 22.00 mV
    * - core's worst drop, release run
-     - 4.41 mV
-     - 3.00 mV
+     - 3.92 mV
+     - 3.09 mV
    * - current within the drop limit
-     - 56.2 mA
-     - 73.6 mA
+     - 58.1 mA
+     - 73.2 mA
    * - worst TopMetal2 strap for 100 mA
-     - 16.3 mA, 20.4% of 80 mA
+     - 16.3 mA, 20.3% of 80 mA
      - 14.5 mA, 18.1% of 80 mA
    * - worst TopVia2 array at a bar for 100 mA
-     - 11.6 mA, 14.4% of 80 mA
+     - 11.5 mA, 14.4% of 80 mA
      - 13.1 mA, 16.4% of 80 mA
    * - worst grid element for 100 mA
-     - Metal1 rail at the block's southwest corner, 33.4%
-     - Metal1 rail at the block's southwest corner, 24.1%
+     - Metal1 rail at the block's southwest corner, 33.6%
+     - Metal1 rail at the block's southwest corner, 24.2%
    * - core's largest Metal1 share, release run
-     - 21.2%
-     - 16.2%
+     - 17.1%
+     - 16.6%
    * - current within the EM limit
-     - 56.1 mA
-     - 98.7 mA
+     - 68.2 mA
+     - 96.7 mA
 
-The block may draw at most 56.1 mA on each supply at the die's peak workload, a limit set by the
-current in the VDD Metal1 rail at the block's southwest corner (the drop on VDD allows 56.2 mA).
-The figure is an estimate, because the core's drop and currents are placed at their
+The block may draw at most 58.1 mA on each supply at the die's peak workload, a limit set by the
+static drop on VDD. The current in the VDD Metal1 rail at the block's southwest corner would allow
+68.2 mA. The figure is an estimate, because the core's drop and currents are placed at their
 worst, where the block's are. The drop along the block's own bars is not included and is the
 analog team's to hold. A bar's DC limit is 120 mA (8 um at 15 mA/um).
 
@@ -303,9 +303,9 @@ for the checks and over the load (0.001 to 0.1 pF) for the outputs.
 At every corner ``clk`` has 6 fF and a maximum transition of 0.5 ns, ``bias_en`` 4 fF and 1.0 ns,
 and each output a maximum load of 0.1 pF.
 
-On the release layout of commit ``2a73c51`` (run record "Release run of closure round six"),
-with extracted parasitics and the block in its corner, the block's pins had the following slack
-in functional mode.
+On the layout of release 1.1, commit ``f20a7e6`` (run record "Release run of release 1.1"), with
+extracted parasitics and the block in its corner, the block's pins had the following slack in
+functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -316,15 +316,15 @@ in functional mode.
      - setup, fast (ns)
      - hold, fast (ns)
    * - register to ``bias_en``
-     - 7.18
-     - 1.66
-     - 8.66
-     - 0.62
+     - 7.39
+     - 1.35
+     - 8.73
+     - 0.50
    * - ``temp_code``, ``temp_valid`` to registers
-     - 6.45
-     - 0.81
-     - 8.34
-     - 0.32
+     - 6.68
+     - 0.73
+     - 8.44
+     - 0.27
 
 A block whose clock-to-output is shorter than the Liberty's by more than the output hold slack
 fails hold at the fast corner until the die is repaired again.

@@ -53,11 +53,13 @@ clock switch, 0.17 ns inside the limit.
 Project scripts
 ---------------
 
-Eight of nine passed: EM (worst grid wire 17.1% of the DC limit at the workload's power, VDD
-Metal1 at (993.64, 366.66), which is 21.3% against 50% at 1.25 x), four-state reset, scan flush
-(8 chains of 908 and 907 bits, 16 lockup latches), memory BIST on the final netlist (the fault
-case found the stuck read bit of ``u_line_mem5`` port B), signal layers, clock trunk and TopMetal2
-spacing. The floorplan check failed on utilization alone, as in round eight::
+The sign-off script counted eight of its nine steps passed, since the sign-off command's OPEN
+verdict now passes its step. Of the eight project scripts, seven passed: EM (worst grid wire 17.1%
+of the DC limit at the workload's power, VDD Metal1 at (993.64, 366.66), which is 21.3% against 50%
+at 1.25 x), four-state reset, scan flush (8 chains of 908 and 907 bits, 16 lockup latches), memory
+BIST on the final netlist (the fault case found the stuck read bit of ``u_line_mem5`` port B),
+signal layers, clock trunk and TopMetal2 spacing. The floorplan check failed on utilization alone,
+as in round eight::
 
     check utilization: FAIL (54.9% of 1.748 mm2 free, 0.961 mm2 of cells, target 52.0 +- 1.0)
 
@@ -92,8 +94,8 @@ spacing. The floorplan check failed on utilization alone, as in round eight::
      - 3.49 m
      - 3.49 m
    * - project scripts passed
-     - 7 of 9
-     - 8 of 9
+     - 7 of 8
+     - 7 of 8
    * - cells on the final layout, utilization
      - 0.961 mm2, 54.9%
      - 0.961 mm2, 54.9%
