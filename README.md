@@ -88,8 +88,9 @@ in the build). The netlist with its SPEF and SDC times to the sign-off figures i
 corner (+0.042 ns setup at slow, +0.036 ns hold at fast), and the stream that it hands over is the
 one that sign-off checked. The integration notes' pad table matches the release 1.1 layout's DEF.
 
-`make ci` passed on clean checkouts of commits `de15eb6`, `1aeb3d0` and `cb28ae7` (7 passed, 0
-failed, 14 to 15 minutes each, with `make prove` among them).
+`make ci` passed on clean checkouts of commits `de15eb6`, `1aeb3d0`, `cb28ae7` and `e969e29` (7
+passed, 0 failed, 14 to 15 minutes each, with `make prove` among them). The commits after
+`e969e29` change only documents.
 
 RTL freeze: the RTL was frozen at commit `cb9d9c3`. The changes since were each called for by a
 release run's reports: the line-memory wrapper loads its write address and data only for its own
