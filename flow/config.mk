@@ -52,7 +52,7 @@ export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dfrbp_1 sg13g2_sdfbbp_1 sg13g2_sdf
 # Die and core in um. The height holds the west edge's 26 pads, and the width gives 52% of the
 # free area to the placed cells. The core sits inside the seal ring offset, bond pads, pads and
 # the core ring.
-DIE_WIDTH ?= 2816
+DIE_WIDTH ?= 2864
 DIE_HEIGHT ?= 2780
 CORE_INSET ?= 360
 export DIE_WIDTH DIE_HEIGHT CORE_INSET

@@ -98,7 +98,9 @@ density = true
 figure = "bench_line_point_cycles"
 max = 320
 
-# die outline at 52% utilization of the free area, from the cell area measured at RTL freeze
+# Die outline at 52% utilization of the free area, taken from the cell area of the final layout
+# (0.961 mm2 after clock trees, hold cells and the post-route ECO), about 2,868 x 2,780 um. The
+# cell area at RTL freeze (0.882 mm2 as placed) left the final layout at 54.9%.
 [[goal]]
 figure = "die_area_um2"
-max = 7830000
+max = 8000000
