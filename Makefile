@@ -15,8 +15,8 @@ LOGS = $(BUILD)/logs/ihp-sg13g2/nerine/base
 PLACED = $(BUILD)/place
 OBJECTS = $(BUILD)/objects/ihp-sg13g2/nerine/base
 
-# The flow does not track its own scripts and views. Each stage keeps a digest of them, and a
-# stage whose inputs' content has changed is cleaned and run again.
+# ORFS does not track the project's scripts and views, so each stage keeps a digest of them and is
+# cleaned and run again when they change.
 FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/,config.mk pad_order.tcl pad_ring.tcl tracks.tcl \
 	routing_layers.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl input_registers.tcl) $(wildcard $(ROOT)/views/*)
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix $(ROOT)/flow/,connect_supplies.tcl place_repair.tcl \
@@ -61,8 +61,7 @@ place: floorplan
 	mkdir -p $(PLACED)
 	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(PLACED)/
 
-# clock trees, the core clock trunk and timing repair on the built trees, then a hold pass with
-# the shift constraints on a tree stage that has not had one
+# clock trees, then a shift-mode hold pass
 cts: place
 	$(if $(call changed,cts,$(CTS_INPUTS)),$(ORFS) clean_cts)
 	$(ORFS) cts
@@ -72,16 +71,10 @@ cts: place
 	mkdir -p $(BUILD)/cts
 	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/cts/
 
-# Global route and its repair, judged at each corner in a session of its own before detailed
-# routing starts. Overflow stops the global router itself. After detailed routing, ECO rounds repair
-# the routed layout (setup, then shift-mode hold from the setup session, then hold, then setup
-# again from the hold session) and route the die again, until a round finds nothing to repair. A
-# round takes longer than the route stage. Three are run by default: the first repairs on the
-# extraction with estimates for the nets that it changes, and each later one on the extraction of
-# the die as the round before routed it (in the trial of commit 195e1ea a single round's +0.298 ns
-# became -0.435 ns once its nets were routed). On the release layout of commit 2a73c51, whose two
-# rounds left -0.226 ns, a third round with the path buffering closed setup and every slew and
-# capacitance limit.
+# The global route is judged at each corner in a session of its own before detailed routing starts.
+# Each ECO round then repairs the routed layout in four sessions (setup, shift-mode hold, hold, then
+# setup again) and routes the changed nets, and the rounds stop at the first that finds nothing to
+# repair.
 ECO_ROUNDS ?= 1 2 3
 route: cts
 	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)
@@ -102,11 +95,9 @@ route: cts
 	mkdir -p $(BUILD)/route
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(BUILD)/route/
 
-# Metal fill, extraction and the stream with the seal ring and the analog corner's abstract, then
-# front-end fill in the stream alone. build/nerine/final holds what sign-off reads.
-# The flow's stream merge depends on a phony target and runs again on every call, so a final stage
-# whose stream is newer than the routed database and whose inputs are unchanged is left as it is.
-# Otherwise make views, which needs this stage, would rewrite the stream after sign-off.
+# Fill, extraction and the stream, then front-end fill in the stream alone. The stage is skipped
+# while its stream is newer than the routed database and its inputs are unchanged, because the
+# stream merge hangs on a phony target and would rewrite the stream after sign-off.
 final: route $(OBJECTS)/sealring.gds $(OBJECTS)/nerine_analog.gds
 	$(if $(call changed,final,$(FINAL_INPUTS)),$(ORFS) clean_finish)
 	if [ -n "$(call changed,final,$(FINAL_INPUTS))" ] || [ ! -f $(BUILD)/final/6_final.gds ] || \
@@ -123,19 +114,17 @@ $(OBJECTS)/nerine_analog.gds: $(ROOT)/views/nerine_analog.lef $(ROOT)/flow/analo
 	mkdir -p $(OBJECTS)
 	$(PYTHON_EXE) $(ROOT)/flow/analog_abstract.py $< $@
 
-# the release run: the whole flow from a clean build, every check of the sign-off command and the
-# project's own scripts
+# full build and every sign-off check
 signoff: final
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
-# switching activity of the workload's line window on the final netlist, a hand-off view
+# workload activity on the final netlist
 activity:
 	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(BUILD)/final/6_final.v \
 		--work $(BUILD)/activity --tests workload --window $(BUILD)/views/workload.saif
 
-# Power of every bench run on the final netlist, drop maps and EM tables, from the outputs of the
-# last sign-off run. The extra window lies inside the first BIST run of test=bist, which starts at
-# about 64 us.
+# power, drop maps and EM tables from the last sign-off run
+# The extra window lies inside the first BIST run of test=bist, which starts at about 64 us.
 SIGNOFF_RUN ?= $(ROOT)/build/signoff/nerine
 POWER_INTEGRITY ?= $(ROOT)/build/power_integrity
 power-integrity:
@@ -150,25 +139,21 @@ power-integrity:
 	$(PYTHON_EXE) $(ROOT)/scripts/em_check.py --ir $(SIGNOFF_RUN)/ir --def $(BUILD)/final/6_final.def \
 		--tables $(POWER_INTEGRITY) --rst $(POWER_INTEGRITY)/rst
 
-# memory BIST on the final netlist, and the same run with one memory fault
+# memory BIST on the final netlist
 bist-netlist: final
 	scripts/bist_netlist.sh $(BUILD)/final/6_final.v
 
-# the reset mutants of the mixer and the framer proven unobservable at the ports, and a control
-# mutant of each that must fail
+# formal proofs of the reset mutants
 FORMAL ?= $(ROOT)/build/formal
 prove:
 	tests/formal/prove.sh $(FORMAL)
 
-# Hand-off views from the final layout and the sign-off run's parasitics: stream, abstract,
-# netlist, a timing model and parasitics per corner and the constraints of each mode, each read
-# back by a tool that uses it (record in views/readback.txt)
+# hand-off views, each read back by a tool that uses it
 views: final
 	FINAL=$(BUILD)/final VIEWS=$(BUILD)/views scripts/views.sh
 
-# Seal ring round the whole die. The kit's script hands its width to the cell's w, which is the
-# cell's Y axis, so the die's height goes in as width and its width as height. The box of the
-# result is checked against the die.
+# The kit's seal ring script takes its width along the cell's Y axis, so the die's height goes in as
+# width and its width as height.
 $(OBJECTS)/sealring.gds: $(ROOT)/flow/config.mk $(ROOT)/scripts/check_gds_box.py
 	mkdir -p $(OBJECTS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
@@ -185,18 +170,18 @@ stage-report:
 	$(call stage_report,$(STAGE),slow,$(MODE))
 	$(call stage_report,$(STAGE),fast,$(MODE))
 
-# the analog corner's LEF, Liberty and model against each other, the RTL's black box and the corner
+# analog corner views
 analog-views:
 	$(PYTHON_EXE) scripts/check_analog_views.py \
 		--die $$($(ORFS) -s print-DIE_WIDTH | cut -d' ' -f2) $$($(ORFS) -s print-DIE_HEIGHT | cut -d' ' -f2) \
 		--inset $$($(ORFS) -s print-CORE_INSET | cut -d' ' -f2)
 
-# floorplan targets, supplies and constraints on the placed design
+# floorplan checks on the placed design
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	grep -q "^floorplan check: PASS" $(LOGS)/check_floorplan.log
 
-# placed timing at both corners and the congestion estimate
+# placed timing and congestion
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
@@ -209,7 +194,7 @@ layout-picture:
 clean:
 	rm -rf $(BUILD)
 
-# the checks of every landing (the test command)
+# landing checks
 ci:
 	scripts/ci.sh
 

@@ -4,12 +4,12 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
-# No clock net gets the tree builder's wider spacing (the core clock trunk has its own rule). The
-# memory channels' subtrees run along channels whose horizontal tracks the memories' buses fill,
-# and the global router had to drop the rule there net by net.
-# The tree builder takes each line memory block with its pin channel as one obstruction and moves
-# the channel's buffers out of the core. It builds without obstructions instead, and the
-# legalizer moves the few buffers that land on a macro.
+# No clock net gets the tree builder's wider spacing, because the memories' buses fill the
+# horizontal tracks of the channels that the subtrees run along. The core clock trunk has its own
+# rule.
+# The tree builder runs without obstructions, because it takes each line memory block with its
+# channel as one obstruction and moves the channel's buffers out of the core. The legalizer moves
+# the few buffers that land on a macro.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -no_obstruction_aware \

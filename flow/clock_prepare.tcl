@@ -20,9 +20,8 @@ foreach out_inst [$block getInsts] {
 }
 
 # clock gates
-# Each gate stands at the middle of the registers that it clocks, where the tree builder puts the
-# root of their tree. Left beside its enable logic, the gate drove the wire to that root itself
-# (160 fF, 1.0 ns slew at the slow corner from the smallest gate cell).
+# Each gate is placed at the middle of the registers that it clocks, where the tree builder puts
+# their root, because the smallest gate cell cannot drive the wire to that root.
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
     continue
@@ -45,9 +44,8 @@ foreach inst [$block getInsts] {
 }
 
 # comb memory clocks
-# The two comb memories' clock pins stand 805 um apart, and on one leaf buffer the clock pin of
-# one saw 0.65 ns of slew at the fast corner against the macro's 0.38 ns. Each memory takes its
-# clock from a buffer beside its pins.
+# The two comb memories' clock pins stand 805 um apart, so each memory takes its clock from a buffer
+# beside its pins to meet the macro's slew limit.
 set comb_entries 0
 foreach inst [$block getInsts] {
   if { ![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]] } {
@@ -67,14 +65,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 48 "$comb_entries comb memories clocked through a buffer each"
 
-# Buffers and nets added below take different names: the numbers that make repeated names unique
-# are counted apart for instances and nets, and a netlist with a net and a cell of one name cannot
-# be read back.
+# Buffers and nets added below take different names, because a netlist with a net and a cell of one
+# name cannot be read back.
 
 # test clock muxes
-# Each mux drives its tree through a buffer beside it. The tree builder clones a clock cell whose
-# sinks lie in clusters far apart, and its clone of the link clock mux left the core clock input
-# open.
+# Each mux drives its tree through a buffer beside it, because the tree builder clones a clock cell
+# whose sinks lie far apart and its clone of a mux can leave an input open.
 set clock_muxes {}
 foreach inst [$block getInsts] {
   if { [string match *clk_mux.u_mux [$inst getName]] } {
@@ -87,10 +83,8 @@ foreach inst [$block getInsts] {
 }
 
 # adc input registers
-# The input registers stand in a column along the west core edge, beside their pads, 820 um from
-# end to end. The tree builder drove them from one buffer with its branch buffers along the column,
-# and the registers at the ends saw 193 ps of clock slew at the typical corner. Each run of
-# neighbouring registers therefore gets a buffer of its own beside it.
+# The input registers run 820 um along the west core edge, so each run of neighbouring registers
+# gets a clock buffer of its own beside it.
 set input_registers {}
 foreach bterm [$block getBTerms] {
   if { ![string match {adc_data*} [$bterm getName]] && [$bterm getName] != "adc_frame" } {
@@ -133,13 +127,11 @@ for { set first 0 } { $first < [llength $input_registers] } { incr first $group_
 utl::info FLW 45 "[llength $input_registers] adc input registers clocked through $input_entries buffers beside them"
 
 # clock entry into the memory pin channels
-# No layer crosses a line memory block north to south (Metal4 is blocked by the macros and Metal5
-# runs east-west), and the southeast block's channel is closed at the core edge. Built over the
-# whole die, the tree put branch buffers over the blocks, the legalizer moved them into the
-# channels, and branches reached sinks outside round the block (0.48 pF, 0.9 ns at the fast
-# corner). Each clock net's sinks inside a block therefore get a buffer of their own at the
-# channel's mouth, and the tree builder gives that net a subtree inside the channel. The buffer is
-# not one of the tree builder's own, since it skips a net that already holds one (CTS-0105).
+# No layer crosses a line memory block north to south, and the southeast block's channel is closed
+# at the core edge. Each clock net's sinks inside a block therefore get a buffer at the channel's
+# mouth, and the tree builder gives that net a subtree inside the channel.
+# The buffer is not one of the tree builder's own, since the builder skips a net that already holds
+# one (CTS-0105).
 source $::env(FLOW_SCRIPTS)/line_blocks.tcl
 set mouth_gap [expr { round(30.0 * $dbu) }]
 set core_box [$block getCoreArea]
@@ -155,9 +147,8 @@ foreach block_box [line_block_boxes] {
     set mouth_x [expr { $bx0 - $mouth_gap }]
   }
 
-  # Read data registers join their memory's subtree wherever the legalizer left them. Those that
-  # landed beside the block on the core tree were clocked 0.9 ns ahead of their memory, out of
-  # an access time that leaves 1.9 ns.
+  # Read data registers join their memory's subtree wherever the legalizer left them, because their
+  # read path has little time left after the access time.
   set members [dict create]
   foreach inst [$block getInsts] {
     if { [inside_box $block_box {*}[$inst getLocation]] } {
@@ -251,12 +242,10 @@ set buffer [$block findInst [get_full_name $buffer]]
 set trunk [[$buffer findITerm A] getNet]
 
 # test clock feed
-# In test mode the adc and link trees and port B take the core clock through their muxes. Fed from
-# a leaf of the core tree, they took its whole latency on top of their own (3.4 ns of skew between
-# the domains in shift mode, and hold misses at the ADC input flops that their functional setup
-# cannot pay for). The muxes' core inputs therefore take the clock beside the trunk buffer, ahead
-# of the core tree's root buffer, each through a buffer of the tree builder's own list, so that
-# the builder leaves that short net alone (CTS-0105).
+# The muxes' core inputs take the clock beside the trunk buffer, ahead of the core tree's root, so
+# that the adc and link trees and port B do not add the core tree's latency in test mode. Each is
+# fed through a buffer of the tree builder's own list, which the builder then leaves alone
+# (CTS-0105).
 set core_net [[$buffer findITerm X] getNet]
 set test_pins {}
 set core_pins {}
@@ -282,10 +271,9 @@ foreach pin $test_pins {
 utl::info FLW 44 "[llength $test_pins] test clock mux inputs fed beside the trunk buffer"
 
 # adc test clock delay
-# In shift mode every register is on a chain, so each must be clocked within 1.2 ns of the mean
-# (3% of the shift period). The adc tree is far shallower than the core tree (1.78 ns against a
-# mean of 3.10 ns at the slow corner), so its test clock passes two delay cells, about 1.2 ns
-# there, beside its mux. The functional clock does not pass them.
+# The adc tree is much shallower than the core tree, so its test clock passes two delay cells (about
+# 1.2 ns) beside its mux to keep every chain register within 1.2 ns of the mean. The functional
+# clock does not pass them.
 foreach mux $clock_muxes {
   if { ![string match *u_adc_clk_mux.u_mux [$mux getName]] } {
     continue
@@ -301,8 +289,7 @@ foreach mux $clock_muxes {
   utl::info FLW 46 "adc test clock through two delay cells at [$mux getName]"
 }
 
-# legalize the switch gates and the trunk buffer; the buffer moves along the first row past the
-# line memory block that faces the pad
+# legalize the switch gates and the trunk buffer
 detailed_placement -max_displacement {1000 100}
 $buffer setPlacementStatus FIRM
 

@@ -1,21 +1,19 @@
-# The flow leaves out the two generated clocks behind the port-B switch, which exclude each other
-# at sign-off. With both corners in one session they take the slow corner's latency at the fast
-# one, and hold repair then chased misses that no single corner has. Without them core_clk and
+# The flow leaves out the two generated clocks behind the port-B switch, because with both corners
+# in one session they take the slow corner's latency at the fast one. Without them core_clk and
 # link_clk both pass the switch, and their pairings at port B are timed like the other crossings.
 set_propagated_clock [all_clocks]
 
-# Exceptions of the flow alone; sign-off reads the committed constraints.
-# One session holds both corners, and a forwarded clock's latency then mixes them (the fast check
-# takes the slow clock). The uplink outputs are judged by sign-off, one corner at a time.
+# The uplink outputs are left to sign-off, which times them one corner at a time, because a
+# forwarded clock's latency mixes the corners of this session. Sign-off reads the committed
+# constraints without it.
 set_false_path -to [get_ports {ul_data[*] ul_valid}]
 
 # scan_en switches only in test mode, whose shift clock has a 40 ns period
 set_max_delay 40.0 -from [get_ports scan_en]
 
-# Clock buffers that serve no pin inside a memory block leave it. The tree builder's wire buffers
-# on long nets (the core clock's root among them) land over a block, and the legalizer then puts
-# them into its channel, from where the net leaves by the channel's mouth. Each goes to the point
-# between its driver and loads, or to the nearest spot outside the block's halo.
+# Clock buffers that serve no pin inside a memory block are moved out of it, to the point between
+# driver and loads or the nearest spot outside the halo. Left in the block's channel, their net has
+# to leave by the channel's mouth.
 source $::env(FLOW_SCRIPTS)/line_blocks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -84,10 +82,9 @@ if { $moved > 0 } {
   detailed_placement -max_displacement {1000 200}
 }
 
-# Scan inputs as the shift mode times them: the tester drives adc_data[7:0] against the core clock
-# pad with no hold margin, and the first flop of each chain takes its branch's full latency. The
-# functional constraints bound these paths like a crossing without a hold check, so the flow adds
-# the shift mode's hold check and keeps the bound, which limits the delay that it can insert.
+# Scan inputs get the shift mode's hold check, because the tester drives adc_data[7:0] against the
+# core clock pad with no hold margin and the first flop of each chain takes its branch's full
+# latency. The functional bound on these paths is kept, which limits the delay that can be inserted.
 set scan_inputs [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
 set_min_delay -reset_path 0.0 -from $scan_inputs -to [get_pins -hierarchical */SCD]
 set_max_delay 10.0 -ignore_clock_latency -from $scan_inputs -to [get_pins -hierarchical */SCD]

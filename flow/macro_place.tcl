@@ -110,13 +110,9 @@ set northwest_x [snap [expr { $core_x0 + $west_setback }] $core_x0 $site_x 1]
 set northwest_y [snap [expr { $core_y1 - $block_height }] $core_y0 $row_y -1]
 set northwest [place_line_block [lrange $line_memories 4 7] $northwest_x $northwest_y]
 
-# Comb memories side by side at the top of the middle band, under the northwest block and flush
-# with its west edge, pins south to the integrators. The two share one halo with the block above.
-# At the foot of the band, over the southeast block, the row reached 200 um west of that block,
-# and the staging registers placed under its west end sent the comb's word select round it
-# (-0.257 ns at current[45] in the release run of closure round seven). Here the band below the
-# row is open from the west edge to the east, and the row's east end leaves 430 um of the band
-# open up to the analog corner.
+# Comb memories side by side under the northwest block, flush with its west edge and sharing one
+# halo with it, pins south to the integrators. The band below the row stays open from the west edge
+# to the east, so that the comb's select nets need not detour round the row.
 set comb_width [macro_width [lindex $comb_memories 0]]
 set comb_height [macro_height [lindex $comb_memories 0]]
 set comb_step [snap [expr { $comb_width + $halo }] 0 $site_x 1]
@@ -154,9 +150,9 @@ odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
 
 
 # memory tie cells
-# The floorplan's tie repair gives each constant pin its own tie cell, and the macros' bit masks
-# and delay selects took 1,312 of them (0.012 mm2). Neighbouring constant pins of a macro share one
-# tie cell, up to the Liberty's fanout limit of 8.
+# Neighbouring constant pins of a macro share one tie cell, up to the Liberty's fanout limit of 8,
+# because the floorplan's tie repair gives every pin its own and the macros' bit masks and delay
+# selects would take over a thousand.
 set tie_fanout 8
 set ties_removed 0
 foreach inst [$block getInsts] {

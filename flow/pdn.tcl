@@ -12,9 +12,7 @@ global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-# Core grid: a ring outside the core box joined to the pad ring's core supply rails, which the
-# VDD and VSS pads feed, TopMetal1 straps north to south, TopMetal2 straps east to west, and the
-# cells' Metal1 rails tied to TopMetal1 by via stacks.
+# core grid
 # TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them for over 50 um.
 set ring_width 10.0
 set ring_spacing 6.0
@@ -39,12 +37,10 @@ add_pdn_stripe -grid {core} -layer {TopMetal2} -width {5.0} -spacing $strap_spac
 add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
 
-# North and south supply pads. pdngen joins each pad to the ring with a TopMetal2 bar over the
-# pad cell, because the cell's rails stop 2 um short of its inner edge. On these edges the ring is
-# TopMetal2 itself, so pdngen cuts those bars short of the ring and drops them, and a bar of the
-# ring's own net and layer would cut the ring in turn. Each VSS pad therefore gets a TopMetal1 bar
-# from its rail under the VDD ring to the VSS ring, and each VDD pad a TopMetal2 bar from its
-# TopMetal2 pin over the VSS rail onto a TopMetal1 bar under the VDD ring. pdngen adds the vias.
+# north and south supply pads
+# On these edges the ring is TopMetal2 itself, and pdngen drops the TopMetal2 bars that would join a
+# pad to it. Each VSS pad therefore gets a TopMetal1 bar from its rail under the VDD ring to the VSS
+# ring, and each VDD pad a TopMetal2 bar over the VSS rail onto a TopMetal1 bar under the VDD ring.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,8 +135,7 @@ add_pdn_connect -grid {memories} -layers {Metal4 Metal5}
 add_pdn_connect -grid {memories} -layers {Metal5 TopMetal1}
 
 # The comb memories stand with their pins south, so VDD! covers their lower 38.8 um and VDDARRAY!
-# their upper 18.9 um. Straps at the line memories' offset left VDDARRAY! unconnected (PSM-0069 in
-# the floorplan check), so here each VDD strap crosses one of the two.
+# their upper 18.9 um. Each VDD strap is offset to cross one of the two.
 define_pdn_grid -name {comb_memories} -voltage_domains {CORE} -macro -cells {RM_IHPSG13_1P_.*} \
   -grid_over_boundary
 add_pdn_stripe -grid {comb_memories} -layer {Metal5} -width {3.0} -spacing {3.0} -pitch {30.0} \

@@ -1,11 +1,8 @@
-# Read data registers beside the memory pins
-# Each memory output pin feeds one register through at most two gates (the hold mux of a
-# read-enabled register). The placer pulls some of these registers towards the BIST compare in
-# the middle of the die, and the read path, which has under 2 ns after the access time, then
-# crosses hundreds of microns from a small gate. A register placed farther than the reach below
-# from its pin is moved, with the gates between, into the pin channel beside the pin and
-# legalized with the rest. Moving every register filled the channels, and the buffers of the
-# design repair over the memory blocks then found no free row (DPL-0036).
+# read data registers beside the memory pins
+# A register farther than the reach below from its memory pin is moved, with the gates between, into
+# the pin channel beside the pin, because the read path has under 2 ns after the access time. Only
+# the far ones move, since moving every register fills the channels and the design repair's buffers
+# over the memory blocks then find no free row (DPL-0036).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channel_offset [expr { round(8.0 * $dbu) }]

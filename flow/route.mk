@@ -6,8 +6,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
-# Detailed routing starts only from a global route that nearly meets timing at both corners;
-# overflow stops the global router itself.
+# Detailed routing starts only from a global route that nearly meets timing at both corners.
+# Overflow stops the global router itself.
 export ROUTE_GATE_SETUP_NS ?= -0.5
 export ROUTE_GATE_HOLD_NS ?= -0.1
 

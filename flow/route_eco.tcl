@@ -1,30 +1,3 @@
-# Post-route ECO: repair on the routed layout, then routing again
-# Routing and extraction add what the global route's estimate misses: in the release run setup
-# went from -0.49 ns at global route to -3.22 ns, with 546 slew and 183 capacitance misses on nets
-# left on small drivers. A round has four sessions. The setup session repairs slew, capacitance
-# and setup at the slow corner, the shift session hold in the shift mode at both corners, the hold
-# session functional hold at the fast corner, and the recover session slew, capacitance and setup
-# at the slow corner again, on the paths that the hold cells lengthened, and routes the die. The
-# functional sessions load one corner each, since with both loaded the port-B and forwarded
-# clocks, which are generated, take the slow corner's latency at the fast one (removal at the
-# port-B read registers read -1.08 ns, -0.10 ns with the fast corner alone).
-# Each session extracts the layout as sign-off does and repairs on that extraction. A net that a
-# repair creates or changes has no wires of its own, and read from the extraction alone it was a
-# bare pin, so a later session buffered for loads that were not there and left new long segments
-# on small drivers. Such nets take the placement estimate instead: the estimate is made for every
-# net first and the extraction then replaces it where wires exist, and each session removes the
-# wires of the nets that it changed before handing the layout on. Estimating on the global route
-# instead made the installed router re-route its incremental nets move by move, and its maze search
-# aborted on nets in the memory pin channels and on clock nets (GRT-0183, heap underflow, and
-# GRT-0116) in three sessions of the release run.
-# The recover session routes in detail only the nets without wires, and every other net keeps the
-# wires that the sessions repaired on. With the whole die routed again after each round, the rounds
-# of the release run of closure round five did not converge (-0.264 ns after the first, -0.276 ns
-# after the second); routed incrementally, the same two rounds left -0.033 ns. A new global route
-# of the whole die took other paths round the memory blocks, whose pin channels are reached only
-# through their mouths and the gaps between the memories, and left 173 slew misses on nets repaired
-# for their old paths. Each session therefore routes only its changed nets globally, once at its
-# end, and the guides of every other net stay as the route stage left them.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
@@ -49,20 +22,16 @@ if { $eco_kind == "setup" } {
 }
 set block [ord::get_db_block]
 
-# The layout is extracted in a process of its own (flow/route_extract.tcl), because the extraction
-# reorders every wire in the database that it reads, and the detailed router then stops on
-# reordered wires at the memory pins (DRT-1010, non-orthogonal wire). The session's own database
-# keeps the router's wires, so the recover session can route incrementally.
+# Extraction runs in a process of its own, because it reorders the wires of the database that it
+# reads and the detailed router then stops on them at the memory pins (DRT-1010).
 set spef $::env(RESULTS_DIR)/5_eco_${eco_kind}_$eco_round.spef
 set ::env(ECO_EXTRACT_DB) [expr { $eco_kind == "setup" ? $routed : $repaired }]
 set ::env(ECO_EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/route_extract.tcl \
   > $::env(LOG_DIR)/5_4_eco_extract_${eco_kind}_$eco_round.log 2>@ stderr
 
-# The kit's extraction rules are nominal, and sign-off reads their capacitance times 1.12 at the slow
-# corner and 0.88 at the fast one. Read unscaled, the final layout of the release run of closure
-# round four had +0.053 ns of setup where sign-off found -0.653 ns, so each corner gets its own copy
-# with the unit scaled.
+# The kit's extraction rules are nominal, so each corner gets its own copy of the SPEF with the
+# capacitance unit scaled as sign-off reads it.
 set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 foreach corner $::env(CORNERS) {
   set in [open $spef]
@@ -91,14 +60,9 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
-# The nets that a session creates or moves take the placement estimate until the die is routed
-# again. On the trial of commit 195e1ea the routed die extracted 1.23 to 1.30 times the placement
-# estimate on nets of 50 fF and more (scripts/fit_wire_estimate.py on the estimate and the
-# extraction of the same layout; 1.03 on short nets), and sign-off reads the capacitance times 1.12
-# at the slow corner. A buffer that the setup session added on the comb's phase select (an
-# sg13g2_buf_1 on 127 fF estimated) then drove 161 fF at the slow corner, and the session's
-# +0.298 ns became -0.435 ns. The estimate per unit length, the platform's 0.173 fF/um for signal
-# and 0.145 fF/um for clock wires, is scaled by 1.25 and by the corner's capacitance scale.
+# Nets that a session creates or changes have no wires until the die is routed again, so they take
+# the placement estimate. The platform's values are scaled by the corner's capacitance and by 1.25,
+# since nets of 50 fF and more extract up to 1.3 times the estimate.
 foreach corner $::env(CORNERS) {
   set scale [expr { 1.25 * [dict get $capacitance_scale $corner] }]
   set_wire_rc -signal -corner $corner -resistance 2.07259E-03 -capacitance [expr { 1.73072E-04 * $scale }]
@@ -106,15 +70,15 @@ foreach corner $::env(CORNERS) {
 }
 
 # Layout edits come before the estimate, which would otherwise hold them as stale nets (EST-0104).
+# Only the changed nets are routed globally, because a new route of the whole die takes other paths
+# round the memory blocks than those that were repaired.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# Clock buffers whose sinks see more than 150 ps at the slow corner are made sg13g2_buf_16. On the
-# release layout this held 23 of 24 such clock pins under the limit, in seven leaf nets that the
-# tree stage had stretched across a lane's integrator array (0.26 ns at one flop, 0.18 ns after).
+# clock buffers over 150 ps at their sinks
 if { $eco_kind == "setup" } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef.$corner
@@ -142,9 +106,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef.$corner
 }
 
-# In the shift mode every register is reached from rst_n and scan_en, so the clock of each one
-# must arrive within 1.2 ns of their mean. A register on the falling edge reads half a period late
-# in its rise arrival.
+# Shift-mode clock arrival. A register on the falling edge reads half a period late in its rise
+# arrival, so the half period is taken off.
 proc clock_arrival { pin half_period } {
   set arrival [get_property $pin arrival_max_rise]
   if { $arrival > $half_period } {
@@ -186,7 +149,7 @@ if { $eco_kind == "shift" } {
 }
 utl::info FLW 70 "eco $eco_kind round $eco_round on the extracted wires: $before"
 
-# cells, masters, places and orientations before the repair
+# cell states before the repair
 proc cell_states { block } {
   set states [dict create]
   foreach inst [$block getInsts] {
@@ -196,9 +159,8 @@ proc cell_states { block } {
 }
 set was [cell_states $block]
 
-# Each repair legalizes as it goes, within 500 sites and 100 rows, and a buffer over the middle of
-# a memory block is farther than that from a free row (DPL-0036). Such a repair is legalized with
-# a wider reach and run again.
+# A buffer over the middle of a memory block is farther than 500 sites and 100 rows from a free row
+# (DPL-0036), so such a repair is legalized with a wider reach and run again.
 proc repair_with_reach { args } {
   for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
     if { ![catch { {*}$args } message] } {
@@ -212,14 +174,9 @@ proc repair_with_reach { args } {
   }
 }
 
-# The repair judges a net by its Steiner tree, so a net that the router took round a memory row
-# reads short to it, and its misses stay. The BIST address of a comb memory ran 1.3 mm round the
-# east end of the comb row to reach a buffer 520 um south of the pin and arrived at 0.72 ns against
-# the macro's 0.595 ns, through two rounds of the trial of commit ffb4862. After the repair, each
-# load pin above 90% of its slew limit on the extraction gets a buffer of its own beside it, and
-# each driver above 90% of its capacitance limit a buffer beside it that takes over the whole net.
-# Without the margin a gate across the comb row, at 313 fF before a round and 299 fF or less
-# after it, came back at 316 fF once the round's changes were routed.
+# The repair judges a net by its Steiner tree and misses nets that the router took round a memory
+# row. Each load pin above 90% of its slew limit on the extraction therefore gets a buffer beside
+# it, and each driver above 90% of its capacitance limit a buffer that takes over its net.
 proc repair_routed_misses { } {
   set pin_count 1000
   sta::with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_count $pin_count]
@@ -283,13 +240,9 @@ proc repair_routed_misses { } {
 set routed_buffers 0
 set rewired_nets {}
 
-# The same holds for setup. In the release run of commit 2a73c51 the repair stopped at -0.232 ns on
-# two paths whose gates drive nets routed round a memory: a port-B read hold mux (an
-# sg13g2_nand2_2, the largest of its kind) on 356 fF across the northwest block's corner, and the
-# comb's select gates on 96 to 146 fF across the comb row. The repair found no buffer worth
-# adding on their Steiner trees. Each gate on the worst path of a missing endpoint whose output
-# slews more than 0.5 ns at the slow corner therefore gets an sg13g2_buf_8 beside it that takes
-# over its net, and a smaller buffer there is made an sg13g2_buf_8.
+# The same holds for setup. Each gate on the worst path of a failing endpoint whose output slews
+# over 0.5 ns at the slow corner gets an sg13g2_buf_8 beside it that takes over its net, and a
+# smaller buffer there is made an sg13g2_buf_8.
 proc repair_routed_paths { } {
   set count 0
   set seen [dict create]
@@ -321,8 +274,7 @@ proc repair_routed_paths { } {
   utl::info FLW 79 "eco: [llength $path_ends] endpoints missing setup after the repair, $count slow drivers on their paths buffered or resized"
 }
 
-# The pin of a cell on a signal net inside the core, or nothing for the pad cells, the port
-# nets and the clock nets, which have their own repairs.
+# a core cell's pin on a signal net, or nothing for pads, port nets and clock nets
 proc routed_target { name } {
   if { [string first / $name] < 0 } {
     return ""
@@ -347,42 +299,29 @@ proc pin_microns { pin } {
   return [list [expr { $x * 1e6 }] [expr { $y * 1e6 }]]
 }
 
-# Every session starts with slew and capacitance, which also gives the nets without wires their
-# estimate. The die is routed again after the repair, and its new wires differ from those
-# repaired on (a trial with small margins went from -2.72 ns and 284 slew and capacitance misses
-# before the repair to -2.16 ns and 386 after routing again), so the repair keeps wide margins.
-# The installed router's incremental maze search aborted on one net of the recover session's
-# changes (GRT-0183, heap underflow, in a release run), so a recover session that stops is run
-# again without its repair and routes the die as the earlier sessions left it.
+# Slew and capacitance repair also gives the nets without wires their estimate. The margins are
+# wide, since the die is routed again after the repair and its new wires differ.
 set repair_failed [catch {
   if { !$clean && ![info exists ::env(ECO_RECOVER_SKIP)] } {
     if { $eco_kind == "setup" } {
-      # The test mode pin is constant in both modes and the repair passes over constant nets, so its
-      # pad drove 17 loads across the die on its own (1.85 ns at the pad's output in the release
-      # run). The case is lifted while slew and capacitance are repaired.
+      # The test_mode case is lifted here, because the repair passes over constant nets and the pad
+      # would otherwise drive its loads across the die unbuffered.
       unset_case_analysis [get_ports test_mode]
       repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
       set_case_analysis 0 [get_ports test_mode]
     } else {
       repair_with_reach repair_design -slew_margin 20 -cap_margin 20 -verbose
     }
-    # The shift session checks the nets that are constant in the functional mode, the scan enable's
-    # fanout tree among them (fanout7249 at 312 fF in the shift mode alone in the release run of
-    # closure round seven).
+    # The shift session also checks the nets that are constant in the functional mode, such as the
+    # scan enable's fanout tree.
     if { $eco_kind != "hold" } {
       repair_routed_misses
     }
     if { $eco_kind == "hold" } {
       repair_with_reach repair_timing -hold -hold_margin 0.1 -verbose
     } elseif { $eco_kind == "shift" } {
-      # The port-B flop of u_line_mem4 that marks a finished read sat alone on an early leaf of the
-      # port-B tree (1.39 ns before the mean at the slow corner in the release run). Such a register
-      # gets buffers on its own clock branch until it is within 0.9 ns.
-      # A register on the falling edge takes the core clock pad's fall, which is about 1.06 ns slower
-      # than its rise at the slow corner, and the port-B clock switch's b_enable came 1.53 ns after
-      # the mean in the release run of closure round eight. A register more than 1.1 ns late takes
-      # its clock from an earlier buffer of its branch instead, through its own clock inverter where
-      # it has one, until it is within 0.6 ns.
+      # A register more than 1.1 ns early gets buffers on its own clock branch until it is within
+      # 0.9 ns of the mean.
       foreach pin $clock_pins {
         set arrival [clock_arrival $pin $half_period]
         if { $arrival >= $mean - 1.1 } {
@@ -396,6 +335,9 @@ set repair_failed [catch {
         }
         utl::info FLW 77 "eco shift round $eco_round: [get_full_name $pin] clocked at [format %.3f $arrival] ns, mean [format %.3f $mean] ns"
       }
+      # A register more than 1.1 ns late takes its clock from an earlier buffer of its branch until
+      # it is within 0.6 ns, through its own clock inverter where it has one. Falling-edge registers
+      # are the usual case, since the pad's fall is about 1 ns slower than its rise.
       foreach pin $clock_pins {
         set arrival [clock_arrival $pin $half_period]
         if { $arrival <= $mean + 1.1 } {
@@ -423,14 +365,12 @@ set repair_failed [catch {
         }
         utl::info FLW 80 "eco shift round $eco_round: [get_full_name $pin] clocked from [get_full_name [get_nets -of_objects $tap]] at [format %.3f $arrival] ns, mean [format %.3f $mean] ns"
       }
-      # Chain hops on one leaf have about 0.15 to 0.2 ns of shift hold at the fast corner (0.2 ns
-      # of margin buffered 5,588 of them in the release run), and the paths that miss are those
-      # across tree branches and from the scan inputs.
+      # Hops on one leaf have 0.15 to 0.2 ns of shift hold at the fast corner, so this margin leaves
+      # them alone and repairs the hops across branches and from the scan inputs.
       repair_with_reach repair_timing -hold -hold_margin 0.15 -verbose
     } elseif { $eco_kind == "recover" } {
-      # The hold sessions see no functional slow corner, and in the release run their delay cells
-      # lengthened the worst setup paths. Setup is repaired again at the slow corner with those
-      # cells kept as they are, since resizing them would undo the hold repair in both modes.
+      # The hold sessions see no functional slow corner, and their delay cells lengthen setup paths.
+      # Setup is repaired with those cells held, since resizing them would undo the hold repair.
       set hold_cells {}
       foreach session {shift hold} {
         set cells [open $::env(RESULTS_DIR)/5_eco_$session.cells]
@@ -456,6 +396,8 @@ set repair_failed [catch {
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${eco_kind}_$eco_round.rpt
 } message]
+# A recover session whose repair stops (GRT-0183 in the router's incremental maze search) is run
+# again without its repair and routes the die as the earlier sessions left it.
 if { $repair_failed } {
   if { $eco_kind != "recover" || [info exists ::env(ECO_RECOVER_SKIP)] } {
     error $message
@@ -481,9 +423,8 @@ if { $eco_kind == "shift" } {
 }
 utl::info FLW 73 "eco $eco_kind round $eco_round after the repair: $after"
 
-# New cells, and the wires of the nets at new, moved or resized cells, which no longer fit their
-# pins. The incremental global route has already removed most of them, and the recover session
-# routes in detail exactly the nets left without wires.
+# Nets at new, moved or resized cells lose their wires, so that the recover session routes exactly
+# those in detail.
 set changed 0
 set new_cells {}
 dict for {name state} [cell_states $block] {
@@ -509,11 +450,8 @@ foreach name [lsort -unique $rewired_nets] {
 }
 utl::info FLW 72 "eco $eco_kind round $eco_round: $changed cells new, moved or resized"
 
-# The setup session hands its placement to a shift session, which repairs the hold checks of the
-# shift mode with both corners loaded (no forwarded clock there): the scan inputs to the first
-# flops of the chains missed hold by -1.41 ns at the slow corner after routing in the trial,
-# although the tree stage's pass had met them on the placement's estimate. Constraints cannot be
-# swapped within a session, so it runs as a session of its own.
+# The shift session runs as a process of its own, since constraints cannot be swapped within a
+# session. It loads both corners, because the shift mode has no forwarded clock.
 if { $eco_kind == "shift" || $eco_kind == "hold" } {
   set cells [open $::env(RESULTS_DIR)/5_eco_$eco_kind.cells w]
   puts $cells [join $new_cells \n]
@@ -540,8 +478,8 @@ if { $eco_kind == "setup" || $eco_kind == "shift" } {
   exit
 }
 
-# The hold session hands its placement to a recover session at the slow corner, which then routes
-# the die.
+# The recover session loads the slow corner alone, because with both corners loaded the generated
+# port-B and forwarded clocks take the slow corner's latency at the fast one.
 if { $eco_kind == "hold" } {
   set marker [open $::env(RESULTS_DIR)/5_eco_setup.changed]
   set total $changed
@@ -562,16 +500,13 @@ if { $eco_kind == "hold" } {
 }
 set changed [expr { $changed + $::env(ECO_CHANGED) }]
 
-# Only the nets without wires are routed in detail. The router keeps every other wire through its
-# first iterations and later reroutes only the nets at its remaining violations. On the release
-# layout, with 10 cells resized, 11 moved by legalization and one buffer added, it routed 59 nets
-# and changed 14 others out of 56,169 in six minutes on four threads. Antennas are left to the
-# diodes of the rounds after the route, as in the route stage.
+# Only the nets without wires are routed in detail, and the router keeps every other wire except
+# near its remaining violations. Antennas are left to the diode rounds, as in the route stage.
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/route_fill.tcl
 
-# The incremental global route of a session left the core clock trunk with guides that miss its
-# pad pin (DRT-0218 in the release run), so they are drawn again.
+# The incremental global route leaves the core clock trunk with guides that miss its pad pin
+# (DRT-0218), so they are drawn again.
 source $::env(FLOW_SCRIPTS)/trunk_guides.tcl
 
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_eco_${eco_round}_drc.rpt -verbose 1 \

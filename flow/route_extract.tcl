@@ -1,7 +1,7 @@
-# Extraction of one ECO session's layout
-# This runs in a process of its own. extract_parasitics reorders every wire of the block it reads
-# (odb::orderWires), and the detailed router reads some of the reordered wires at the memory pins
-# as diagonal segments (DRT-1010), so a session that extracted could not route incrementally.
+# extraction of one eco session's layout
+# This runs in a process of its own, because extract_parasitics reorders every wire of the block
+# (odb::orderWires) and the detailed router then reads some of them at the memory pins as diagonal
+# segments (DRT-1010).
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(ECO_EXTRACT_DB)
 

@@ -1,9 +1,7 @@
-# Rows that keep-outs cover wholly can hold no cell, and their rails get a via only where a strap
-# happens to cross them. Between the comb memories, and between the northwest memories at the top
-# of the core, such rail pieces floated at the 2816 um die (PSM-0069 in the floorplan check), so
-# those rows are removed before the grid is built. A row counts as covered when the keep-outs
-# together cover it, since a piece in a memory gap lies partly in the gap's keep-out and partly
-# in the block's outer halo.
+# Rows that keep-outs cover wholly are removed before the grid is built, because their rail pieces
+# get a via only where a strap happens to cross them and otherwise float (PSM-0069). A row counts as
+# covered when the keep-outs together cover it, since a piece in a memory gap lies partly in the
+# gap's keep-out and partly in the block's outer halo.
 set block [ord::get_db_block]
 set keep_outs {}
 foreach blockage [$block getBlockages] {

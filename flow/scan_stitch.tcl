@@ -266,10 +266,9 @@ for { set i 0 } { $i < $chain_count } { incr i } {
       [$latch findITerm GATE_N] connect $previous_clock
       [$latch findITerm Q] connect $latch_net
 
-      # Placed beside the launching flop, on whose clock branch it is, and legalized below.
-      # Beside the receiving flop, the latches after the chain heads took the adc tree across the
-      # die (1.5 ns of skew in it and 840 hold buffers). The latch opens half a cycle after the
-      # launch, so its output has the other half to reach the next flop's SCD.
+      # The latch is placed beside the launching flop, on whose clock branch it is, because beside
+      # the receiving flop it needs adc tree branches across the die. It opens half a cycle after
+      # the launch, so its output has the other half to reach the next flop's SCD.
       set launch $previous_flop
       lassign [$launch getLocation] x y
       set width [[$launch getMaster] getWidth]
@@ -282,10 +281,8 @@ for { set i 0 } { $i < $chain_count } { incr i } {
       lappend latches $latch $tie
       set previous $latch_net
 
-      # The latch has only the half cycle after it opens, less the skew between the branches, and
-      # as an sg13g2_dllrq_1 it drove a 1,020 um hop into the framer at 0.78 ns (-0.033 ns of setup
-      # in the functional mode after routing, where the port-B branch runs 3.3 ns late). A long hop
-      # therefore starts at a buffer beside the latch.
+      # A long hop starts at a buffer beside the latch, because the latch has only the half cycle
+      # after it opens, less the skew between the branches.
       lassign [$flop getLocation] next_x next_y
       set hop [expr { double(abs($next_x - $x) + abs($next_y - $y)) / [$block getDbUnitsPerMicron] }]
       if { $hop > $hop_limit } {

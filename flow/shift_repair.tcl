@@ -1,11 +1,7 @@
-# Hold repair in shift mode, after the functional repair of the tree stage
-# The tester drives the scan inputs and the other test inputs against the core clock pad with no
-# hold margin, while the chains' first flops take their branch's full latency (hold -2.98 ns at
-# the slow corner in the release run). The functional constraints cannot see these paths, so the
-# shift constraints get a hold pass of their own here, on the tree stage's database. The paths
-# repaired here are test paths only (the scan inputs to SCD pins, rst_n to the reset bypass and
-# the tester's other inputs), which functional mode does not time or times as crossings; the tree
-# stage's report and the global route's gate read functional slack after this pass.
+# Shift-mode hold gets a pass of its own on the tree stage's database, because the tester drives the
+# scan and test inputs against the core clock pad with no hold margin and the functional constraints
+# cannot see these paths. Only test paths are repaired, so the later reports still read functional
+# slack.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb

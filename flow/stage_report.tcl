@@ -1,8 +1,7 @@
-# Timing, cells and area of one stage at one corner, as sign-off reads it: a forwarded clock's
-# latency mixes the corners of a session, so each corner gets a session of its own.
-# The committed constraints are read as sign-off reads them, with scan_en held low in the
-# functional mode, not the stage's copy, which holds the flow's own exceptions and lacks the
-# port-B clocks.
+# Each corner gets a session of its own, because a forwarded clock's latency mixes the corners of
+# one session. The committed constraints are read as sign-off reads them, with scan_en held low in
+# the functional mode, since the stage's copy holds the flow's own exceptions and lacks the port-B
+# clocks.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
