@@ -176,9 +176,11 @@ analog-views:
 		--die $$($(ORFS) -s print-DIE_WIDTH | cut -d' ' -f2) $$($(ORFS) -s print-DIE_HEIGHT | cut -d' ' -f2) \
 		--inset $$($(ORFS) -s print-CORE_INSET | cut -d' ' -f2)
 
-# floorplan checks on the placed design
+# Floorplan checks on the placed design. Its cell area grows by about 10% up to the final layout
+# (trees, hold cells and ECO), so utilization is held to the target at that growth.
+UTIL_GROWTH ?= 1.10
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	UTIL_GROWTH=$(UTIL_GROWTH) $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	grep -q "^floorplan check: PASS" $(LOGS)/check_floorplan.log
 
 # placed timing and congestion

@@ -4,6 +4,9 @@ source $::env(FLOW_SCRIPTS)/pad_order.tcl
 set odb_file [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb" }]
 set util_target [expr { [info exists ::env(UTIL_TARGET)] ? $::env(UTIL_TARGET) : 52.0 }]
 set util_tolerance [expr { [info exists ::env(UTIL_TOLERANCE)] ? $::env(UTIL_TOLERANCE) : 3.0 }]
+# The target holds on the final layout. A placed design is held to it at its cell area times the
+# growth from placement to the final layout, which the tree, hold cells and ECO add.
+set util_growth [expr { [info exists ::env(UTIL_GROWTH)] ? $::env(UTIL_GROWTH) : 1.0 }]
 set halo 20.0
 set pin_channel 100.0
 set channel_tolerance 5.0
@@ -122,10 +125,11 @@ foreach inst $cells {
 set core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
 set taken [covered_area $core [concat $macro_boxes $keep_outs]]
 set free_area [expr { $core_area - $taken }]
-set utilization [expr { 100.0 * $cell_area / $free_area }]
+set utilization [expr { 100.0 * $cell_area * $util_growth / $free_area }]
 result utilization [expr { abs($utilization - $util_target) <= $util_tolerance }] \
-  [format "%.1f%% of %.3f mm2 free, %.3f mm2 of cells, target %.1f +- %.1f" \
-    $utilization [expr { $free_area / 1e6 }] [expr { $cell_area / 1e6 }] $util_target $util_tolerance]
+  [format "%.1f%% of %.3f mm2 free, %.3f mm2 of cells x %.3f growth, target %.1f +- %.1f" \
+    $utilization [expr { $free_area / 1e6 }] [expr { $cell_area / 1e6 }] $util_growth \
+    $util_target $util_tolerance]
 
 # no cell in a keep-out or on a macro
 set intruders {}

@@ -32,7 +32,7 @@ step em python3 scripts/em_check.py --ir build/signoff/nerine/ir --def "$final/6
 
 # utilization at 52 +- 1 % of the free area, keep-outs, pin sides, macro orientation and chains on
 # the final layout
-step floorplan env CHECK_ODB="$(pwd)/$final/6_final.odb" UTIL_TOLERANCE=1.0 make --no-print-directory check-floorplan
+step floorplan env CHECK_ODB="$(pwd)/$final/6_final.odb" UTIL_TOLERANCE=1.0 UTIL_GROWTH=1.0 make --no-print-directory check-floorplan
 
 # four-state reset of the final netlist
 step reset_xcheck env OUT=build/reset_xcheck_final scripts/reset_xcheck.sh "$final/6_final.v"
