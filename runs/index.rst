@@ -386,3 +386,16 @@ judged. Area is standard-cell area.
      -
      - 0.943 (global route)
      - Clock tree leaf buffers
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``cb9d9c3``. The changes since were each called for by a release
+run's reports: the line-memory wrapper loads its write address and data only for its own writes
+(commit ``114d94d``), the framer keeps one port-B read request per memory block, the uplink
+outputs leave through a fixed delay (commit ``3192e78``), and each line memory takes its write
+enable from its own one-hot bit (commit ``74a6fe3``). Bench, coverage and the mutant bars were met
+again after the last of them.
+
+``make ci`` passed on clean checkouts of commits ``de15eb6``, ``1aeb3d0``, ``cb28ae7`` and
+``e969e29`` (7 passed, 0 failed, 14 to 15 minutes each).

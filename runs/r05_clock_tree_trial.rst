@@ -46,12 +46,12 @@ The tree has 2,115 clock buffers, 779 load cells that balance it and 1,019 hold 
 subtree reaches the SRAM clock pins 1.6 to 1.8 ns before the flops, which costs the SRAM input
 paths setup and gives the read paths slack.
 
-Global routing of that database did not converge and was stopped at the 24th extra iteration.
-The floorplan's layer adjustments left about 3,900 overflowing gcell edges round the memory blocks
-and sent nets out through the pad ring, and the cell rails run on to the core ring fenced off the
-strip between core and pads on Metal2 to Metal5. With the rails stopped at the core edge and the
-router given its own adjustments (Metal2 and Metal3 at 0.3, Metal4 and Metal5 at 0.1), the next
-global route ended clean::
+Global routing of that database did not converge and was stopped at the 24th extra iteration. The
+floorplan's layer adjustments (0.65 on Metal2, 0.5 on Metal3, 0.15 above) left about 3,900
+overflowing gcell edges round the memory blocks after 15 rounds and sent nets out through the pad
+ring, and the cell rails run on to the core ring fenced off the strip between core and pads on
+Metal2 to Metal5. With the rails stopped at the core edge and the router given its own adjustments
+(Metal2 and Metal3 at 0.3, Metal4 and Metal5 at 0.1), the next global route ended clean::
 
     Total          3042422        458379           15.07%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 4293684 um

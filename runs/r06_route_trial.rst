@@ -17,9 +17,10 @@ work. Detailed routing took 29 minutes and its violations fell 24,938, 9,387, 8,
 It used 3.34 m of wire and 389,102 vias. After routing, 28 nets and 30 pins broke the antenna
 rule, which the flow cannot repair once filler cells fill every row. Extracted slow setup was
 -3.26 ns on unbuffered read-address and BIST-enable nets to the northwest memories, which the
-design repair at global route has since buffered. The stream merged the seal ring and labelled
-all ports. Only metal was filled, so the density check will fail until Activ and GatPoly fill is
-added, and the analog block has no layout of its own.
+design repair at global route has since buffered. Their memory pins were ``B_ADDR`` and
+``A_BIST_MEN``, which read -3.25 ns at the slow corner. The stream merged the seal ring and
+labelled all ports. Only metal was filled, so the density check will fail until Activ and GatPoly
+fill is added, and the analog block has no layout of its own.
 
 This trial is not a sign-off database. The next work is the port-B read path of the northwest
 block, hold repair judged one corner at a time, antenna repair before the filler cells, and front-

@@ -82,11 +82,12 @@ Detailed route and antennas
 ---------------------------
 
 The global route above was taken through detailed routing with the flow's scripts (0 violations
-after eight rounds, 28,089 at the first, 23.6 minutes on 10 threads). 26 nets were over the
-antenna ratio, with a margin of 50% in the repair at global route (20% in the first pass). With the
-filler cells taken out, one more repair and routing pass on that database inserted 52 diodes and
-left 1 net, with the router back at 0 violations (465 s). The flow now runs up to two such rounds
-after detailed routing (``flow/route_antennas.tcl``).
+after eight rounds, 28,089 at the first, 23.6 minutes on 10 threads). 26 nets were over the antenna
+ratio, with a margin of 50% in the repair at global route (20% in the first pass). The worst reached
+a ratio of 480 against 200, on long segments that the router still ran on Metal2 and Metal3 below
+the diodes. With the filler cells taken out, one more repair and routing pass on that database
+inserted 52 diodes and left 1 net, with the router back at 0 violations (465 s). The flow now runs
+up to two such rounds after detailed routing (``flow/route_antennas.tcl``).
 
 Tries that were dropped
 -----------------------

@@ -17,7 +17,8 @@ Changes
   items), and the floorplan check holds the block to the corner.
 * The die is 2816 x 2780 um (7,828,480 um2), the widest that the goal allows.
 * Constant macro pins share tie cells up to the fanout limit of 8 (1,368 tie cells fewer, about
-  0.010 mm2).
+  0.010 mm2). The floorplan's tie repair gave each constant pin its own tie cell, and the macros'
+  bit masks and delay selects took 1,312 of them (0.012 mm2).
 * Rows that keep-outs cover wholly are removed before the grid is built. At the new width the
   rail pieces in the gap between the comb memories got no via and floated (CI's floorplan check
   failed on it)::

@@ -34,7 +34,8 @@ Changes
      - chain 0 left ``u_adc_reset.rst_meta`` through a lockup latch
      - every synchronizer first stage is moved ahead of a flop of its own clock net
    * - port skew 1.32 ns (shift)
-     - the ADC tree is 1.3 ns shallower than the core tree in test mode
+     - the ADC tree is 1.3 ns shallower than the core tree in test mode (1.78 ns against a mean
+       of 3.10 ns at the slow corner)
      - two delay cells on the ADC mux's test input
    * - clock slew at fast
      - both comb memories on one leaf, 805 um apart

@@ -14,8 +14,8 @@ Flow
    * - stage
      - result
    * - tree stage
-     - 156 hold buffers (843 with the lockup latches beside the receiving flops); shift pass 597
-       hold buffers; ADC setup skew 0.66 ns (1.50 ns before)
+     - 156 hold buffers and ADC setup skew 0.66 ns (843 and 1.50 ns with the lockup latches
+       beside the receiving flops); shift pass 597 hold buffers
    * - global route, first repair round
      - from -4.19 ns setup and -0.30 ns hold to +0.07 ns; 47 slew and 30 capacitance misses
        repaired

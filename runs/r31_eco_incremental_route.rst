@@ -14,8 +14,9 @@ then joins the two legs of a corner at a memory pin, where the last point is an 
 into one diagonal segment. A check written with the reader's logic finds no such wire before the
 extraction and 670 after it. Without the extraction in the session, the router kept every routed
 net and routed only the nets without wires: after 10 cells resized on the comb's paths, 11 moved
-by legalization and one buffer added, it routed 59 nets and changed 14 others of 56,169, and the
-unchanged long comb nets kept their capacitance (``comb2_i[0]`` 277.384 fF before and after).
+by legalization and one buffer added, it routed 59 nets and changed 14 others of 56,169 in six
+minutes on four threads, and the unchanged long comb nets kept their capacitance (``comb2_i[0]``
+277.384 fF before and after).
 
 Commit ``ffb4862`` extracts in an OpenROAD process of its own (``flow/route_extract.tcl``; its SPEF
 equals the in-session one apart from the date), removes the wires of the nets at resized cells as
@@ -62,5 +63,6 @@ the sessions before the route are unchanged.
 On the same repairs, the whole-die routing after round 1 had cost 0.23 ns on the comb's paths.
 With the changed nets routed alone the comb meets timing, and what remains is the lockup latch's
 hop of 1,020 um, which the repair cannot shorten, and electrical misses at one comb memory's BIST
-address pins. The trial did not run the full sign-off (DRC, LVS, IR and the rest) and is not a
-release run.
+address pins. The latch, an ``sg13g2_dllrq_1``, drives that hop into the framer at 0.78 ns, and
+the port-B branch that clocks it runs 3.3 ns late. The trial did not run the full sign-off (DRC,
+LVS, IR and the rest) and is not a release run.

@@ -24,8 +24,9 @@ undid it.
 
 The row now lies under the northwest block, flush with its west edge (420 um), with its pins
 south and one halo shared with the block. The middle band below it is open from the west core
-edge to the east, and the row's east end (2024 um with its halo) leaves the band open up to the
-analog corner. The plan's floorplan and the floorplan check (comb pins south) follow.
+edge to the east, and the row's east end (2024 um with its halo) leaves 430 um of the band open
+up to the analog corner on the 2816 um die. The plan's floorplan and the floorplan check (comb
+pins south) follow.
 
 Trial
 -----
