@@ -3,8 +3,8 @@ nerine-ddc design review
 
 Before design work began, the plan was checked against the requirements by working concrete cases
 through it, and each fault that could be shown was fixed as listed below. The rows from "port-B
-clock in test mode" on come from the reports of the full passes, after RTL freeze, and were worked
-through the same way before the design was changed.
+clock in test mode" on come from the reports of the full passes and from the review of release 1.1,
+after RTL freeze, and were worked through the same way before the design was changed.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,29 @@ through the same way before the design was changed.
        its pins south to the middle band, which is then open below it from the west core edge to
        the east. Its Metal5 straps sit where they cross both of its supply pins in that orientation.
      - floorplan check (pin sides, halos, supplies); sign-off slack and electrical checks
+   * - outline from the placed cell area
+     - The outline was derived at RTL freeze from the placed cell area (0.882 mm2), while the
+       utilization target is measured on the final layout, which holds about 10% more after the
+       clock trees, the hold cells of both modes and the post-route ECO. Release 1.1 ended at 54.9%
+       of 1.748 mm2 (0.961 mm2 of cells), outside 52% +- 1.
+     - medium
+     - The width is derived from the final layout's cell area and the free area per um of width:
+       2864 x 2780 um, 1.840 mm2 free. The placed design is held to the target at its cell area
+       times the growth to the final layout.
+     - floorplan check on the placed design in CI and on the final layout in ``make signoff``
+   * - run history in the flow scripts
+     - The ECO script opened with 27 lines of closure rounds, and the Makefile's ECO paragraph cited
+       commits and trial figures, so the scripts no longer said plainly what each step does and
+       why, and the history was told twice.
+     - low
+     - Comments give the action and its reason. History, figures and commits are kept in the run
+       records, with the few figures that only the comments held moved there.
+     - a diff of every changed script with comments stripped is empty, and the release run
+   * - README length
+     - The README ran to 174 lines, most of it status narrative of earlier rounds, so the design,
+       its status and what is open were hard to find.
+     - low
+     - The README holds the design, the layout picture, the target table with run and commit, how
+       to build and check, and one line for each open item. The narrative is in the run records
+       and the plan.
+     - the README's sections against the list above

@@ -788,27 +788,35 @@ two 10 um lines 6 um apart). The flow fills the core box with whole sites (0.48 
 The analog team keeps the die's northeast quarter of the width and third of the height. Inside the
 core box that corner runs from x = W/4 x 3 and y = 2H/3, rounded up to the 5 nm grid, to the core
 box's far edges. The analog block's view is generated to exactly that corner
-(``scripts/analog_views.py``), is placed in it, and the corner is the keep-out. At W = 2816 um the
-corner is 343.68 x 565.865 um (0.194 mm2), with its lower left at (2112, 1853.335) um.
+(``scripts/analog_views.py``), is placed in it, and the corner is the keep-out. The corner's west
+edge must fall on the 0.48 um Metal2 track grid, so W is a multiple of 16 um. At W = 2864 um the
+corner is 355.68 x 565.865 um (0.201 mm2), with its lower left at (2148, 1853.335) um.
 
 Utilization is the area of standard cells, excluding fill cells, divided by the free area. The
 free area is the core box less the SRAM macros, their halos and the analog corner. The SRAM pin
-channels carry logic and count as free. The width is chosen so that utilization is 52%::
+channels carry logic and count as free. The target holds on the final layout, so the width is
+chosen from the cell area of the final layout::
 
-    F(W) = (W - 720)(H - 720) - A_sram - A_halo - A_analog(W) = A_cells / 0.52
+    F(W) = (W - 720)(H - 720) - A_sram - A_halo - A_analog(W) = A_final / 0.52
 
 A_sram is 2.214 mm2 (eight 2P and two 1P macros), A_halo about 0.156 mm2 and A_analog about
-(W/4 - 360)(H/3 - 360). At H = 2.78 mm the free area grows by about 1.92 mm2 per mm of width.
+(W/4 - 360)(H/3 - 360). At H = 2.78 mm the core box is 2.056 mm high and the corner takes a quarter
+of each added um of width over 0.566 mm, so the free area grows by about 1.92 mm2 per mm of width.
 
-The outline goal of the sign-off limits, a die area of at most 7.83 mm2, was derived from the
-placed cell area at RTL freeze (0.882 mm2), which gives 2,815 x 2,780 um. The final layout holds
-about 8% more cell area than the placement, because the clock trees, the hold buffers of both
-modes and the repairs come after it: 0.955 mm2 at the global route of the closing run (commit
-``db6a291``). 52% of the free area at that area needs F = 1.84 mm2 and a die about 2,865 um wide
-(7.96 mm2), outside the goal. The die is therefore the widest that the goal allows, 2816 x 2780 um
-(7.83 mm2), with 1.749 mm2 of free area, and utilization on the final layout stands above the
-52% +- 1 band (see the README for the measured figure). Narrowing the gap needs less cell area
-after placement, not a wider die.
+The cell area of the final layout is about 10% above the placed area, because the clock trees,
+the hold cells of both modes and the post-route ECO come after placement. Release 1.1 placed
+0.873 mm2 and ended with 0.961 mm2 on a 2816 um die, whose free area of 1.748 mm2 gave 54.9%.
+52% at 0.961 mm2 needs F = 1.848 mm2, 0.100 mm2 more, which is 52 um of width. The nearest width
+on the 16 um step is 2864 um, with 1.840 mm2 of free area (52.2% at 0.961 mm2). The die is
+2864 x 2780 um (7.96 mm2), inside the outline goal of 8.0 mm2. The placed design is held to the
+target at its cell area times the growth of 1.10, and the final layout at its own cell area.
+
+The added 48 um falls between the macros, which stay at their core edges, pin channels and pads.
+In release 1.1 the most crowded logic was the southwest region between the west core edge and the
+southeast block (65 to 75% of each 100 um bin) and the band under the comb memories west of the
+southeast block (63 to 69%), with the north arm beside the analog corner next (50 to 67%). The
+southwest region and the middle band each gain the full 48 um, since the southeast block stays
+flush with the east edge, and the north arm gains 36 um, the width less the corner's quarter.
 
 A trial outline of 2.55 x 2.70 mm with a 280 um inset was used before the cell area was known. It
 left no room for the bond pads and the core ring and gave 48% at 0.8 mm2 of cells, and the outline
