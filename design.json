@@ -51,7 +51,8 @@
       "+test=arming",
       "+test=realign",
       "+test=overflow",
-      "+test=bist_length"
+      "+test=bist_length",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -528,6 +528,49 @@ way in which one domain is in reset while another runs, because ``rst_n`` resets
      - ADC words are dropped without status and downlink packets are ignored, because both wait for
        the core to be ready. The uplink stays idle.
 
+Reset in test mode
+~~~~~~~~~~~~~~~~~~
+
+A tester resets the die before a scan load with every clock stopped low. It sets ``test_mode`` and
+``scan_en`` to 1, holds ``rst_n`` low for at least 100 ns and releases it while ``core_clk`` is
+still stopped. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` acts
+directly on every flop of every domain, the port-B clock switch included. Each flop is at its reset
+value as soon as ``rst_n`` is low and keeps it after ``rst_n`` rises, until the first edge of
+``core_clk``. The minimum length is the same as in operation, because in both modes the low
+level itself clears every flop and the pulse only has to pass the pad and the reset trees.
+``scan_en`` has no effect on the reset and is held at 1 for the load that follows. The memories
+keep their contents, and the comb clear runs on the first 64 ``core_clk`` edges after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - from ``rst_n`` low to the first ``core_clk`` edge
+     - ``core_clk`` running in test mode
+   * - ``ul_valid``
+     - 0, also when a packet was being sent
+     - With ``scan_en`` at 1 it shifts with its chain. With ``scan_en`` at 0 it stays 0 while
+       ``dl_strobe`` is low, because no packet is requested.
+   * - ``ul_data``
+     - 0
+     - scan outputs of chains 0 to 7. After the reset each chain shifts out 0 for each of its
+       flops, because every scan flop is an ``sg13g2_sdfrbpq`` cell, which resets to 0. A register
+       that resets to 1 is stored inverted.
+   * - ``ul_clk``
+     - low
+     - follows ``core_clk``
+
+The die returns to operation without another reset. With every clock stopped low and ``rst_n``
+high, ``test_mode`` and ``scan_en`` are cleared and the clocks are started. If ``core_clk`` ran for
+at least two cycles in test mode, and only with ``scan_en`` at 0, ``adc_frame`` low and
+``dl_strobe`` low, the die is then as after ``rst_n`` in operation. Every register, flag, count and
+line number holds its reset value, the next line is line 0 and the first marker starts frame 0.
+The two cycles set every reset synchronizer, so no domain returns to reset when ``test_mode``
+falls. The core is ready once the comb clear has seen its 64 edges, those in test mode included,
+and the other ports become ready after it as listed at the start of this section. After a scan
+shift the flops hold the shifted data, so ``rst_n`` must then be applied again with ``test_mode``
+at 0.
+
 Requests that meet
 ------------------
 

@@ -15,6 +15,50 @@ plusargs=$(awk '!/^#/ && $5 == "flop" { count[$1]++ }
   END { for (chain in count) printf "+chain%d=%d ", chain, count[chain] }' "$chain_list")
 echo "chain lengths: $plusargs"
 
+# reset value of every chain flop in shift order, from its reset or set pin: 0, 1, or 2 for a
+# flop with neither, which keeps the bit loaded before the reset
+python3 - "$netlist" "$chain_list" "$work/reset_values.hex" <<'PY'
+import re
+import sys
+
+netlist, chain_list, values_file = sys.argv[1:]
+text = open(netlist).read()
+cells = {}
+tied = {"1'b1": "1", "1'h1": "1", "1'b0": "0", "1'h0": "0"}
+for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S | re.M):
+    pins = dict(re.findall(r"\.(\w+)\(\s*(.*?)\s*\)", body, re.S))
+    if master.startswith("sg13g2_tiehi"):
+        tied[pins["L_HI"]] = "1"
+    elif master.startswith("sg13g2_tielo"):
+        tied[pins["L_LO"]] = "0"
+    cells[name.lstrip("\\")] = (master, pins)
+
+chains = {}
+for line in open(chain_list):
+    fields = line.split()
+    if line.startswith("#") or len(fields) < 5 or fields[4] != "flop":
+        continue
+    name = fields[2].replace("\\", "")
+    if name not in cells:
+        sys.exit(f"chain {fields[0]} position {fields[1]}: {name} is not in the netlist")
+    chains.setdefault(int(fields[0]), []).append((int(fields[1]), cells[name]))
+
+counts = {0: 0, 1: 0, 2: 0}
+with open(values_file, "w") as out:
+    for chain in sorted(chains):
+        out.write(f"@{chain * 4096:x}\n")
+        for _, (_, pins) in sorted(chains[chain], key=lambda flop: flop[0]):
+            if "RESET_B" in pins and tied.get(pins["RESET_B"]) != "1":
+                value = 0
+            elif "SET_B" in pins and tied.get(pins["SET_B"]) != "1":
+                value = 1
+            else:
+                value = 2
+            counts[value] += 1
+            out.write(f"{value}\n")
+print(f"chain flops: {counts[0]} reset to 0, {counts[1]} set to 1, {counts[2]} without reset")
+PY
+
 # cell models
 # The kit's Verilog flops read their pins through the delayed nets of $setuphold, which
 # Verilator drops with the specify block, so those flops never change. The models are
@@ -64,5 +108,5 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_fl
 }
 echo "built in $(($(date +%s) - start)) s"
 
-"$work/obj/scan_flush" $plusargs | tee "$work/flush.log"
+"$work/obj/scan_flush" $plusargs "+reset_values=$work/reset_values.hex" | tee "$work/flush.log"
 grep -qx PASS "$work/flush.log"

@@ -1591,6 +1591,107 @@ module nerine_tb;
     wait_link(40);
   endtask
 
+  // test-mode reset
+
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam int TEST_MODE_CYCLES = 100;
+
+  // each clock finishes its cycle and stops low
+  task automatic stop_all_clocks();
+    core_run = 1'b0;
+    adc_run = 1'b0;
+    link_run = 1'b0;
+    #(2.0 * SHIFT_PERIOD);
+    adc_mode = ADC_IDLE;
+    adc_frame = 1'b0;
+    adc_data = 16'h0;
+  endtask
+
+  task automatic uplink_reset_state(input string what);
+    if (ul_valid !== 1'b0 || ul_data !== 8'h00 || ul_clk !== 1'b0)
+      fail($sformatf("%s: ul_valid %b, ul_data %02h, ul_clk %b", what, ul_valid, ul_data, ul_clk));
+  endtask
+
+  // the clocks stop in each link cycle from the second byte of a line packet, which covers the
+  // first unit's read, with line 1 armed behind it and BIAS_EN and LINE_LENGTH written after the arms
+  task automatic test_test_mode_reset();
+    real func_period = core_period;
+    longint edges_before;
+    int cut;
+    load_point_table();
+    for (int offset = 0; offset < 16; offset++) begin
+      string what = $sformatf("test-mode reset %0d link cycles into a line packet", offset);
+      fresh_reset();
+      wait_core(200);
+      short_case_start();
+      write_reg(REG_BIAS_EN, 32'h1);
+      write_reg(REG_LINE_LENGTH, 32'd7);
+      wait_line_start(line_packets_started + 1, 5000, "line 0 before a test-mode reset");
+      wait_link(offset);
+      stop_all_clocks();
+
+      // rst_n with every clock stopped
+      checks_on = 1'b0;
+      cut = aborted_packets;
+      edges_before = ul_clk_edges;
+      scan_en = 1'b1;
+      test_mode = 1'b1;
+      #(10.0);
+      rst_n = 1'b0;
+      #(1.0);
+      uplink_reset_state($sformatf("%s, 1 ns after rst_n fell", what));
+      #(99.0);
+      rst_n = 1'b1;
+      #(200.0);
+      uplink_reset_state($sformatf("%s, 200 ns after rst_n rose", what));
+      if (ul_clk_edges != edges_before) fail($sformatf("%s: ul_clk rose with every clock stopped", what));
+      if (aborted_packets != cut + 1) fail($sformatf("%s: the line packet was not cut off", what));
+
+      // capture with every domain on core_clk
+      scan_en = 1'b0;
+      core_period = SHIFT_PERIOD;
+      core_run = 1'b1;
+      for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
+        @(posedge core_clk);
+        #(core_period / 4.0);
+        if (ul_clk !== 1'b1) fail($sformatf("%s: ul_clk low a quarter period after a core_clk rise", what));
+        if (ul_valid !== 1'b0) fail($sformatf("%s: ul_valid high in test mode", what));
+        #(core_period / 2.0);
+        if (ul_clk !== 1'b0) fail($sformatf("%s: ul_clk high a quarter period after a core_clk fall", what));
+      end
+      if (ul_clk_edges != edges_before + TEST_MODE_CYCLES)
+        fail($sformatf("%s: ul_clk rose %0d times in %0d core cycles", what, ul_clk_edges - edges_before,
+                       TEST_MODE_CYCLES));
+
+      // back to operation without a reset
+      @(posedge core_clk);
+      core_run = 1'b0;
+      #(core_period);
+      test_mode = 1'b0;
+      core_period = func_period;
+      core_run = 1'b1;
+      adc_run = 1'b1;
+      link_run = 1'b1;
+      checks_on = 1'b1;
+      forget_packets();
+
+      // registers, flags, counts and line numbers as after rst_n
+      want_temp_high = 8'h00;
+      want_temp_low = 8'h00;
+      want_crc_errors = 8'h00;
+      status_is(8'd0, 8'h00, $sformatf("status after the %s", what));
+      send_case_regs("workload", 1'b1);
+      command(CMD_ARM);
+      command(CMD_ARM);
+      wait_link(40);
+      start_stream(ADC_NOISE, 32'h01234567);
+      short_case_check($sformatf("after the %s", what));
+      command(CMD_BIST_START);
+      status_is(8'd1, FLAG_BIST_BUSY, $sformatf("status after a BIST start, %s", what));
+    end
+    $display("test_mode_reset: stopped-clock reset in test mode in each of 16 link cycles of a line packet");
+  endtask
+
   // run
 
   initial begin
@@ -1619,6 +1720,7 @@ module nerine_tb;
       "realign": watchdog_ns = 200.0e3;
       "overflow": watchdog_ns = 200.0e3;
       "bist_length": watchdog_ns = 1.0e6;
+      "test_mode_reset": watchdog_ns = 2.0e6;
       default: begin
         $display("ERROR: unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1646,9 +1748,10 @@ module nerine_tb;
       "realign": test_realign();
       "overflow": test_overflow();
       "bist_length": test_bist_length();
+      "test_mode_reset": test_test_mode_reset();
       default: ;
     endcase
-    if (aborted_packets != 0 && test_name != "resets")
+    if (aborted_packets != 0 && test_name != "resets" && test_name != "test_mode_reset")
       fail($sformatf("%0d uplink packet(s) cut short", aborted_packets));
     $display("BENCH PASS");
     $finish;

@@ -4,6 +4,8 @@ module scan_flush_tb;
 
   localparam PERIOD = 40;
   localparam CHAINS = 8;
+  localparam MAX_FLOPS = 4096;
+  localparam RESET_NS = 100;
 
   reg         core_clk;
   reg         rst_n;
@@ -48,6 +50,16 @@ module scan_flush_tb;
   integer    total_errors;
   integer    checked;
   integer    reported;
+  integer    flop;
+  integer    reset_checked;
+  integer    reset_errors;
+  integer    total_flops;
+  reg        expected;
+  reg        clock_run;
+  reg [8*1024-1:0] reset_file;
+  reg [31:0] load_state     [0:CHAINS-1];
+  reg        loaded         [0:CHAINS*MAX_FLOPS-1];
+  reg [1:0]  after_reset    [0:CHAINS*MAX_FLOPS-1];
 
   // xorshift32, one stream a chain
   function [31:0] next_state;
@@ -60,9 +72,16 @@ module scan_flush_tb;
     end
   endfunction
 
+  // falls on multiples of the period, and rises only while clock_run is set
   initial begin
     core_clk = 1'b0;
-    forever #(PERIOD / 2) core_clk = ~core_clk;
+    clock_run = 1'b1;
+    forever begin
+      #(PERIOD / 2);
+      if (clock_run) core_clk = 1'b1;
+      #(PERIOD / 2);
+      core_clk = 1'b0;
+    end
   end
 
   initial begin
@@ -71,7 +90,16 @@ module scan_flush_tb;
       errors[chain] = 0;
       sent_state[chain] = 32'h9E3779B9 ^ (32'h01000193 * (chain + 1));
       received_state[chain] = sent_state[chain];
+      load_state[chain] = 32'h85EBCA6B ^ (32'h01000193 * (chain + 1));
     end
+    if (!$value$plusargs("reset_values=%s", reset_file)) begin
+      $display("FAIL: no +reset_values file");
+      $fatal(1);
+    end
+    for (flop = 0; flop < CHAINS * MAX_FLOPS; flop = flop + 1) begin
+      after_reset[flop] = 2'd3;
+    end
+    $readmemh(reset_file, after_reset);
     if (!$value$plusargs("chain0=%d", length[0])) length[0] = 0;
     if (!$value$plusargs("chain1=%d", length[1])) length[1] = 0;
     if (!$value$plusargs("chain2=%d", length[2])) length[2] = 0;
@@ -88,6 +116,12 @@ module scan_flush_tb;
       end
       if (length[chain] > longest) begin
         longest = length[chain];
+      end
+      for (flop = 0; flop < length[chain]; flop = flop + 1) begin
+        if (after_reset[chain * MAX_FLOPS + flop] > 2'd2) begin
+          $display("FAIL: no reset value for chain %0d flop %0d", chain, flop);
+          $fatal(1);
+        end
       end
     end
 
@@ -138,7 +172,70 @@ module scan_flush_tb;
     end
     $display("scan flush: %0d chains, %0d shift cycles, %0d bits compared, %0d errors", CHAINS,
              cycles, checked, total_errors);
-    if (total_errors == 0 && checked == CHAINS * longest) begin
+
+    // load a pattern, flop k of each chain taking the bit sent in cycle longest - 1 - k
+    for (cycle = 0; cycle < longest; cycle = cycle + 1) begin
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        adc_data[chain] = load_state[chain][31];
+        if (longest - 1 - cycle < length[chain]) begin
+          loaded[chain * MAX_FLOPS + longest - 1 - cycle] = load_state[chain][31];
+        end
+        load_state[chain] = next_state(load_state[chain]);
+      end
+      @(negedge core_clk);
+    end
+
+    // reset in test mode with core_clk stopped low and scan_en held high
+    clock_run = 1'b0;
+    adc_data = 16'd0;
+    rst_n = 1'b0;
+    #(RESET_NS - 1);
+    reset_checked = 0;
+    reset_errors = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      if (after_reset[chain * MAX_FLOPS + length[chain] - 1] == 2'd0 && ul_data[chain] !== 1'b0) begin
+        reset_errors = reset_errors + 1;
+        $display("chain %0d: ul_data %b with rst_n low", chain, ul_data[chain]);
+      end
+    end
+    #(1);
+    rst_n = 1'b1;
+    #(3 * PERIOD - RESET_NS);
+    clock_run = 1'b1;
+
+    // unload, the last flop first, each against its reset value
+    for (cycle = 0; cycle < longest; cycle = cycle + 1) begin
+      #(PERIOD / 2 - 1);
+      for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+        if (cycle < length[chain]) begin
+          flop = length[chain] - 1 - cycle;
+          case (after_reset[chain * MAX_FLOPS + flop])
+            2'd0: expected = 1'b0;
+            2'd1: expected = 1'b1;
+            default: expected = loaded[chain * MAX_FLOPS + flop];
+          endcase
+          reset_checked = reset_checked + 1;
+          if (ul_data[chain] !== expected) begin
+            reset_errors = reset_errors + 1;
+            if (reported < 20) begin
+              reported = reported + 1;
+              $display("after reset, chain %0d flop %0d: ul_data %b, expected %b", chain, flop,
+                       ul_data[chain], expected);
+            end
+          end
+        end
+      end
+      @(negedge core_clk);
+    end
+    $display("reset flush: %0d bits compared with their reset values, %0d errors", reset_checked,
+             reset_errors);
+
+    total_flops = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      total_flops = total_flops + length[chain];
+    end
+    if (total_errors == 0 && checked == CHAINS * longest && reset_errors == 0 &&
+        reset_checked == total_flops) begin
       $display("PASS");
       $finish;
     end else begin
