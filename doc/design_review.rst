@@ -222,6 +222,22 @@ after RTL freeze, and were worked through the same way before the design was cha
        2864 x 2780 um, 1.840 mm2 free. The placed design is held to the target at its cell area
        times the growth to the final layout.
      - floorplan check on the placed design in CI and on the final layout in ``make signoff``
+   * - test-mode reset with the clock stopped
+     - A tester resets the die before a scan load with ``test_mode`` high and ``core_clk`` stopped.
+       The reset synchronizers are bypassed, so the reset ends without a clock edge, and a flop
+       that misses its reset keeps its value from the traffic before. The bench applied no such
+       reset, so the mixer's ``product_valid`` and the framer's ``read_done`` left unreset survived
+       the mutant run.
+     - medium
+     - The specification states the reset, its ports and the return to operation. The bench stops
+       every clock in each of 16 link cycles of a line packet, applies the reset in test mode,
+       runs the clock in test mode and checks the ports, then returns to operation and compares a
+       status packet and two lines with the model. The scan flush adds the same reset between a
+       load and a shift-out and compares every chain bit with its flop's reset value. The unreset
+       ``product_valid`` still survives, because its one stale pulse carries zero data into
+       registers that are all at reset.
+     - bench run test=test_mode_reset (in the mutant set, kills the unreset ``read_done``), scan
+       flush on the final netlist
    * - run history in the flow scripts
      - The ECO script opened with 27 lines of closure rounds, and the Makefile's ECO paragraph cited
        commits and trial figures, so the scripts no longer said plainly what each step does and
