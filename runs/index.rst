@@ -386,6 +386,24 @@ judged. Area is standard-cell area.
      -
      - 0.943 (global route)
      - Clock tree leaf buffers
+   * - trial: die 2864 x 2780 um (commit ``c2a0313``), synthesis to global route
+     - global route
+     - +0.304 (global route, func, slow)
+     - 0
+     - +0.056 (global route, fast)
+     - 0
+     -
+     - 0.873 (placed), 0.950 (global route)
+     - Outline at the final cell area
+   * - release run of release 1.2 (commit ``c1aba2c``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream
+     - +0.354 (sign-off, func, slow)
+     - 0
+     - +0.041 (sign-off, fast)
+     - 0
+     - 0
+     - 0.950 (global route), 0.959 (final)
+     - Release run of release 1.2
 
 RTL freeze
 ----------
@@ -397,5 +415,6 @@ outputs leave through a fixed delay (commit ``3192e78``), and each line memory t
 enable from its own one-hot bit (commit ``74a6fe3``). Bench, coverage and the mutant bars were met
 again after the last of them.
 
-``make ci`` passed on clean checkouts of commits ``de15eb6``, ``1aeb3d0``, ``cb28ae7`` and
-``e969e29`` (7 passed, 0 failed, 14 to 15 minutes each).
+``make ci`` passed on clean checkouts of commits ``de15eb6``, ``1aeb3d0``, ``cb28ae7``,
+``e969e29`` and ``c1aba2c``, the commit of release 1.2 (7 passed, 0 failed, 14 to 15 minutes
+each).
