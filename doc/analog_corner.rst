@@ -6,17 +6,17 @@ analog team. The digital flow treats it as a black box. Its LEF abstract and Lib
 ``views/``, its behavioural model is ``tb/nerine_analog_model.v``, and ``rtl/nerine_analog.v`` is
 the port-only module that the RTL instantiates as ``u_core.u_analog``. Until the analog team
 delivers its own views, ``scripts/analog_views.py`` writes the LEF and the three Liberty files for
-the corner's outline. The figures below are for the die of 2816 x 2780 um.
+the corner's outline. The figures below are for the die of 2864 x 2780 um of release 1.2.
 
 Outline and keep-out
 --------------------
 
 The corner is a quarter of the die's width and a third of its height, counted from the die's
-northeast corner, and it ends at the core box. Its west edge is at 0.75 W = 2112 um, which lies on
+northeast corner, and it ends at the core box. Its west edge is at 0.75 W = 2148 um, which lies on
 the 0.48 um site and Metal2 track grid. Its south edge is at 2H/3 = 1853.333 um, rounded up to the
 0.005 um manufacturing grid, 1853.335 um. The core box is inset 360 um from the die edge, and the
 floorplan fills it with whole sites of 0.48 um and rows of 3.78 um counted from the die's origin,
-so its northeast corner lies at (2455.68, 2419.20) and not at (2456, 2420).
+so its northeast corner lies at (2503.68, 2419.20) and not at (2504, 2420).
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +27,19 @@ so its northeast corner lies at (2455.68, 2419.20) and not at (2456, 2420).
      - size (um)
    * - die
      - (0, 0)
-     - (2816, 2780)
-     - 2816 x 2780
+     - (2864, 2780)
+     - 2864 x 2780
    * - core box
      - (360, 362.88)
-     - (2455.68, 2419.20)
-     - 2095.68 x 2056.32
+     - (2503.68, 2419.20)
+     - 2143.68 x 2056.32
    * - analog corner, block outline and keep-out
-     - (2112, 1853.335)
-     - (2455.68, 2419.20)
-     - 343.680 x 565.865
+     - (2148, 1853.335)
+     - (2503.68, 2419.20)
+     - 355.680 x 565.865
    * - core ring, east lines on TopMetal1
-     - VSS x 2461.68 to 2471.68
-     - VDD x 2477.68 to 2487.68
+     - VSS x 2509.68 to 2519.68
+     - VDD x 2525.68 to 2535.68
      - 10 wide
    * - core ring, north lines on TopMetal2
      - VSS y 2425.20 to 2435.20
@@ -47,10 +47,10 @@ so its northeast corner lies at (2455.68, 2419.20) and not at (2456, 2420).
      - 10 wide
 
 The block is placed in orientation R0 (N) with its lower left corner on the corner's lower left
-corner, and it fills the corner. Its area is 194,476.48 um2. The keep-out is the corner itself, so
+corner, and it fills the corner. Its area is 201,266.86 um2. The keep-out is the corner itself, so
 no standard cell is placed over the block, and the rows of logic end at its west and south edges.
 East of the block the core ring runs between the block and the pad cells, whose inner edge is at
-x = 2496 um. The downlink pads face the block there, and their nets reach the core along the ring.
+x = 2544 um. The downlink pads face the block there, and their nets reach the core along the ring.
 
 Pins
 ----
@@ -58,7 +58,7 @@ Pins
 The signal pins are on Metal2 at the south edge, facing the logic. Each is 0.26 um wide and
 reaches 0.6 um into the block from the south edge (die y 1853.335 to 1853.935 um). The centres lie
 on the Metal2 tracks, which run at 0.48 um from the die's origin, so the block's origin is track
-4400. The order is fixed.
+4475. The order is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -72,67 +72,67 @@ on the Metal2 tracks, which run at 0.48 um from the die's origin, so the block's
      - input
      - clock
      - 19.20
-     - 2131.20
+     - 2167.20
    * - ``bias_en``
      - input
      - signal
      - 28.80
-     - 2140.80
+     - 2176.80
    * - ``temp_valid``
      - output
      - signal
      - 33.60
-     - 2145.60
+     - 2181.60
    * - ``temp_code[0]``
      - output
      - signal
      - 38.40
-     - 2150.40
+     - 2186.40
    * - ``temp_code[1]``
      - output
      - signal
      - 43.20
-     - 2155.20
+     - 2191.20
    * - ``temp_code[2]``
      - output
      - signal
      - 48.00
-     - 2160.00
+     - 2196.00
    * - ``temp_code[3]``
      - output
      - signal
      - 52.80
-     - 2164.80
+     - 2200.80
    * - ``temp_code[4]``
      - output
      - signal
      - 57.60
-     - 2169.60
+     - 2205.60
    * - ``temp_code[5]``
      - output
      - signal
      - 62.40
-     - 2174.40
+     - 2210.40
    * - ``temp_code[6]``
      - output
      - signal
      - 67.20
-     - 2179.20
+     - 2215.20
    * - ``temp_code[7]``
      - output
      - signal
      - 72.00
-     - 2184.00
+     - 2220.00
    * - ``temp_code[8]``
      - output
      - signal
      - 76.80
-     - 2188.80
+     - 2224.80
    * - ``temp_code[9]``
      - output
      - signal
      - 81.60
-     - 2193.60
+     - 2229.60
 
 The supply pins are four bars on TopMetal1, 8 um wide, from y = 5 to 560.865 um in the block (die
 y 1858.335 to 2414.20 um).
@@ -147,11 +147,11 @@ y 1858.335 to 2414.20 um).
    * - VDD
      - power
      - 30 to 38 and 190 to 198
-     - 2142 to 2150 and 2302 to 2310
+     - 2178 to 2186 and 2338 to 2346
    * - VSS
      - ground
      - 110 to 118 and 270 to 278
-     - 2222 to 2230 and 2382 to 2390
+     - 2258 to 2266 and 2418 to 2426
 
 The LEF obstructs Metal1 to Metal5 over the whole outline, except that Metal2 is left open within
 0.5 um on either side of each signal pin for the lowest 1.1 um, so that the router reaches every
@@ -184,16 +184,16 @@ bars must run unbroken under every strap of their net.
      - east end of the strap
    * - VDD
      - 1899.48, 1975.08, 2050.68, 2126.28
-     - the east VDD bar (x 2310)
+     - the east VDD bar (x 2346)
    * - VDD
      - 2201.88, 2277.48, 2353.08
-     - the core ring (x 2487.68)
+     - the core ring (x 2535.68)
    * - VSS
      - 1888.48, 1964.08, 2342.08
-     - the east VSS bar (x 2390)
+     - the east VSS bar (x 2426)
    * - VSS
      - 2039.68, 2115.28, 2190.88, 2266.48
-     - the core ring (x 2471.68)
+     - the core ring (x 2519.68)
 
 The specification sets the limits at 1.25 times the die's peak workload power: a static drop of at
 most 2% per rail, and at most 50% of the technology LEF's DC current limit in every core grid wire
@@ -204,15 +204,15 @@ array at a bar).
 
 The current that the grid can deliver to the bars was worked out as follows.
 
-1. The flow built the floorplan of the 2816 x 2780 um die with the block in its corner and the
+1. The flow built the floorplan of the 2864 x 2780 um die with the block in its corner and the
    grid of ``flow/pdn.tcl`` (``scripts/analog_supply.py`` on the floorplan of the release run of
-   release 1.1).
+   release 1.2).
 2. OpenROAD's IR solver ran on that grid with each net fed at the bond pads of its six pads, the
    layer resistances of the technology LEF, and a probe current of 100 mA drawn by the block alone.
    The block's current enters through the TopVia2 arrays on its bars.
 3. The block's drop and the current in every grid wire and via scale with the block's current, and
-   they add to the core's own. The core's figures come from the sign-off run of release 1.1, on
-   the layout of commit ``f20a7e6`` (run record "Release run of release 1.1"). Its worst drop
+   they add to the core's own. The core's figures come from the sign-off run of release 1.2, on
+   the layout of commit ``c1aba2c`` (run record "Release run of release 1.2"). Its worst drop
    on each rail, and its largest share of the DC limit on each layer, are taken to fall where the
    block's do, which gives a lower bound.
 4. The allowed current is the smaller of the room left under 19.2 mV divided by the block's drop
@@ -226,33 +226,33 @@ The current that the grid can deliver to the bars was worked out as follows.
      - VDD
      - VSS
    * - drop at the block for 100 mA
-     - 26.30 mV
-     - 22.00 mV
+     - 25.60 mV
+     - 21.80 mV
    * - core's worst drop, release run
-     - 3.92 mV
-     - 3.09 mV
+     - 3.86 mV
+     - 3.13 mV
    * - current within the drop limit
-     - 58.1 mA
-     - 73.2 mA
+     - 59.9 mA
+     - 73.7 mA
    * - worst TopMetal2 strap for 100 mA
-     - 16.3 mA, 20.3% of 80 mA
-     - 14.5 mA, 18.1% of 80 mA
+     - 17.2 mA, 21.5% of 80 mA
+     - 13.8 mA, 17.3% of 80 mA
    * - worst TopVia2 array at a bar for 100 mA
-     - 11.5 mA, 14.4% of 80 mA
-     - 13.1 mA, 16.4% of 80 mA
+     - 12.2 mA, 15.2% of 80 mA
+     - 12.8 mA, 16.1% of 80 mA
    * - worst grid element for 100 mA
-     - Metal1 rail at the block's southwest corner, 33.6%
-     - Metal1 rail at the block's southwest corner, 24.2%
+     - Metal1 rail at the block's southwest corner, 35.2%
+     - Metal1 rail at the block's southwest corner, 25.9%
    * - core's largest Metal1 share, release run
-     - 17.1%
-     - 16.6%
+     - 17.7%
+     - 13.7%
    * - current within the EM limit
-     - 68.2 mA
-     - 96.7 mA
+     - 63.4 mA
+     - 101.7 mA
 
-The block may draw at most 58.1 mA on each supply at the die's peak workload, a limit set by the
+The block may draw at most 59.9 mA on each supply at the die's peak workload, a limit set by the
 static drop on VDD. The current in the VDD Metal1 rail at the block's southwest corner would allow
-68.2 mA. The figure is an estimate, because the core's drop and currents are placed at their
+63.4 mA. The figure is an estimate, because the core's drop and currents are placed at their
 worst, where the block's are. The drop along the block's own bars is not included and is the
 analog team's to hold. A bar's DC limit is 120 mA (8 um at 15 mA/um).
 
@@ -303,7 +303,7 @@ for the checks and over the load (0.001 to 0.1 pF) for the outputs.
 At every corner ``clk`` has 6 fF and a maximum transition of 0.5 ns, ``bias_en`` 4 fF and 1.0 ns,
 and each output a maximum load of 0.1 pF.
 
-On the layout of release 1.1, commit ``f20a7e6`` (run record "Release run of release 1.1"), with
+On the layout of release 1.2, commit ``c1aba2c`` (run record "Release run of release 1.2"), with
 extracted parasitics and the block in its corner, the block's pins had the following slack in
 functional mode.
 
@@ -316,15 +316,15 @@ functional mode.
      - setup, fast (ns)
      - hold, fast (ns)
    * - register to ``bias_en``
-     - 7.39
-     - 1.35
-     - 8.73
-     - 0.50
+     - 7.21
+     - 1.54
+     - 8.64
+     - 0.59
    * - ``temp_code``, ``temp_valid`` to registers
-     - 6.68
-     - 0.73
-     - 8.44
-     - 0.27
+     - 6.23
+     - 1.17
+     - 8.25
+     - 0.47
 
 A block whose clock-to-output is shorter than the Liberty's by more than the output hold slack
 fails hold at the fast corner until the die is repaired again.
@@ -343,7 +343,7 @@ layers and positions of this document.
      - requirements
    * - layout (GDS)
      - the stream of the die, in place of the abstract that ``flow/analog_abstract.py`` draws
-     - top cell ``nerine_analog``, outline 343.680 x 565.865 um, pins and labels on Metal2 and
+     - top cell ``nerine_analog``, outline 355.680 x 565.865 um, pins and labels on Metal2 and
        TopMetal1 as in the LEF, no TopMetal2 or TopVia2, its own fill, clean in the kit's DRC
        decks alone
    * - LEF abstract

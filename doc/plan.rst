@@ -937,7 +937,7 @@ begin 10.5 and 40.5 um above the macro's lower edge. The comb memories stand wit
 south, so ``VDDARRAY!`` takes their upper 18.9 um, and their VDD straps begin 20.5 and 50.5 um above
 the lower edge, one across each of ``VDD!`` and ``VDDARRAY!``. An obstruction keeps the core's
 TopMetal1 straps off the analog block, whose own TopMetal1 carries two supply bars per net. The
-TopMetal2 straps cross the block and join those bars: at the 2816 um die seven straps of each net
+TopMetal2 straps cross the block and join those bars: at the 2864 um die seven straps of each net
 cross it, with 14 arrays of 2 x 4 cuts per net.
 
 The TopMetal2 straps are 5 um wide, so the 5 um spacing that TopMetal2 lines wider than 5 um need
