@@ -234,8 +234,8 @@ after RTL freeze, and were worked through the same way before the design was cha
        runs the clock in test mode and checks the ports, then returns to operation and compares a
        status packet and two lines with the model. The scan flush adds the same reset between a
        load and a shift-out and compares every chain bit with its flop's reset value. The unreset
-       ``product_valid`` still survives, because its one stale pulse carries zero data into
-       registers that are all at reset.
+       ``product_valid`` still survives. In a simulation probe its one stale pulse carried zero
+       data into registers that were all at reset (not proven).
      - bench run test=test_mode_reset (in the mutant set, kills the unreset ``read_done``), scan
        flush on the final netlist
    * - run history in the flow scripts

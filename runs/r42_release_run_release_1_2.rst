@@ -251,8 +251,9 @@ clock trunk and TopMetal2 spacing. Utilization is inside the band::
      - 0.959 mm2, 52.1%
 
 The mutant run caught the framer's unreset ``read_done`` with ``test=test_mode_reset``. The
-mixer's unreset ``product_valid`` still survives, because its one stale pulse after the reset
-carries slot 0 and zero data into registers that are all at reset, so no port shows it.
+mixer's unreset ``product_valid`` still survives. In a simulation probe its one stale pulse after
+the reset carried slot 0 and zero data into registers that were all at reset, so no port showed
+it. The command's proof of the mutant did not finish within its time limit, so this is not proven.
 
 The hand-off views (``make views``), the power-integrity reports and the analog corner's supply
 figures were made from this run's layout and parasitics.

@@ -51,7 +51,7 @@ every figure of the table except the proof, which `make ci` runs.
 ## Open items
 
 - Top-layer check: a `tool:` row in `signoff/pending`, since every port is a bond pad on TopMetal2 (42 nets). `scripts/check_signal_layers.tcl` stands in and passes.
-- Surviving mutant: the mixer's `product_valid` left unreset survives the mutant run. Its one stale pulse after a test-mode reset carries zero data into registers at reset, and `make prove` shows it changes no output of the mixer when the reset spans a clock edge. The scan flush on the final netlist checks that every flop is at its reset value after that reset.
+- Surviving mutant: the mixer's `product_valid` left unreset survives the mutant run. In a simulation probe its one stale pulse after a test-mode reset carried zero data into registers at reset (the sign-off command's own proof did not finish), and `make prove` shows it changes no output of the mixer when the reset spans a clock edge. The scan flush on the final netlist checks that every flop is at its reset value after that reset.
 - Hold margin: the worst hold path, +0.041 ns at the fast corner, is a comb memory's data input.
 
 ## Build and check
