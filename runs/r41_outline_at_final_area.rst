@@ -19,7 +19,10 @@ Changes
 * The analog views were generated again to the corner, 355.68 x 565.865 um at
   (2148, 1853.335) um, and ``make analog-views`` passed (32 items).
 * The floorplan check holds the placed design to the target at its cell area times 1.10, the
-  growth from placement to the final layout. ``make signoff`` holds the final layout at 1.0.
+  growth from placement to the final layout. ``make signoff`` holds the final layout at 1.0. With
+  a growth of 1.2 on the same placed database the check fails, as it must::
+
+      check utilization: FAIL (56.9% of 1.840 mm2 free, 0.873 mm2 of cells x 1.200 growth, target 52.0 +- 3.0)
 
 The macros keep their places at the core edges, so the added width falls between them. Cell area
 in 100 um bins of the placed databases (release 1.1 at 2816 um, this trial at 2864 um) shows where
