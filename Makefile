@@ -1,4 +1,7 @@
 NUM_CORES ?= 8
+# The layout is built on a fixed thread count, because the placer and router give another layout
+# on another count, and the ECO of release 1.4 starts from release 1.3's layout by its digest.
+FLOW_CORES := 10
 PYTHON_EXE ?= python3
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -8,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	NERINE_ROOT=$(ROOT) \
 	WORK_HOME=$(BUILD) \
-	NUM_CORES=$(NUM_CORES)
+	NUM_CORES=$(FLOW_CORES)
 
 RESULTS = $(BUILD)/results/ihp-sg13g2/nerine/base
 LOGS = $(BUILD)/logs/ihp-sg13g2/nerine/base
@@ -20,7 +23,7 @@ OBJECTS = $(BUILD)/objects/ihp-sg13g2/nerine/base
 FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/,config.mk pad_order.tcl pad_ring.tcl tracks.tcl \
 	routing_layers.tcl scan_replace.tcl macro_place.tcl rows.tcl pdn.tcl input_registers.tcl) $(wildcard $(ROOT)/views/*)
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) $(addprefix $(ROOT)/flow/,connect_supplies.tcl place_repair.tcl \
-	place_prepare.tcl read_registers.tcl scan_stitch.tcl)
+	place_prepare.tcl read_registers.tcl scan_stitch.tcl spare_cells.tcl)
 CTS_INPUTS = $(PLACE_INPUTS) $(addprefix $(ROOT)/flow/,clock.mk clock_prepare.tcl clock_repair.tcl line_blocks.tcl \
 	shift_repair.tcl) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc
 ROUTE_INPUTS = $(CTS_INPUTS) $(addprefix $(ROOT)/flow/,route.mk route_capacity.tcl route_repair.tcl \
@@ -36,7 +39,7 @@ stage_report = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl REPORT_STAGE
 	REPORT_MODE=$(3) RUN_LOG_NAME_STEM=report_$(1)_$(3)_$(2) > /dev/null && \
 	grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(3)_$(2).log
 
-.PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean \
+.PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean spare-table \
 	analog-views bist-netlist activity power-integrity prove
 
 all: final
@@ -104,7 +107,7 @@ final: route $(OBJECTS)/sealring.gds $(OBJECTS)/nerine_analog.gds
 		[ $(RESULTS)/5_route.odb -nt $(BUILD)/final/6_final.gds ]; then \
 		$(ORFS) finish && mkdir -p $(BUILD)/final && \
 		$(PYTHON_EXE) $(ROOT)/flow/tile_fill.py $(RESULTS)/6_final.gds $(BUILD)/final/6_final.gds \
-			--threads $(NUM_CORES) && \
+			--threads $(FLOW_CORES) && \
 		cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
 			$(RESULTS)/scan_chains.txt $(OBJECTS)/nerine_analog.gds $(BUILD)/final/; fi
 	$(call keep_digest,final,$(FINAL_INPUTS))
@@ -182,6 +185,15 @@ UTIL_GROWTH ?= 1.10
 check-floorplan:
 	UTIL_GROWTH=$(UTIL_GROWTH) $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	grep -q "^floorplan check: PASS" $(LOGS)/check_floorplan.log
+
+# spare cells of the final layout
+SPARE_DEF ?= $(BUILD)/final/6_final.def
+SPARE_TABLE ?= $(ROOT)/build/spare_table.rst
+spare-table:
+	$(PYTHON_EXE) $(ROOT)/scripts/spare_table.py --def $(SPARE_DEF) --rst $(SPARE_TABLE) $(SPARE_ARGS) \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(ROOT)/views/nerine_analog.lef \
+		$(foreach m,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
 # placed timing and congestion
 place-report:

@@ -204,11 +204,11 @@ and a status request as 5 1 3 0 0 0 0 0 0 0 0 1 9.
 
    * - packet
      - outcome
-     - CRC error count
+     - error count
    * - ``dl_strobe`` high for other than 13 cycles, also when it drops for a cycle inside a
        packet
      - dropped
-     - unchanged
+     - release 1.3 and earlier: unchanged. Release 1.4: incremented, saturating at 255
    * - 13 nibbles, CRC wrong, any address
      - dropped
      - incremented, saturating at 255
@@ -222,6 +222,14 @@ and a status request as 5 1 3 0 0 0 0 0 0 0 0 1 9.
    * - otherwise
      - accepted
      - unchanged
+
+Up to release 1.3 the count holds CRC errors only. In release 1.4 it is the downlink error count,
+which also counts packets of the wrong length. A run of
+``dl_strobe`` that drops low for one or more cycles ends a packet at each fall, so a packet cut by a
+one-cycle drop counts once for each part. Only packets whose first nibble comes after readiness has
+passed are counted, the same condition as for acceptance (the row on readiness below). In release
+1.4 a run of 12 or 14 nibbles, or one cut after nibble 1 or after nibble 12, thus adds 1 for each
+part. The count is cleared by ``STATUS_CLEAR`` and by reset in both releases.
 
 An accepted write takes effect in the core at most two link cycles and six core cycles after the
 first rising edge of ``dl_clk`` that samples ``dl_strobe`` low. Every accepted packet is passed to
@@ -302,8 +310,8 @@ no effect.
      - none
      - command
      - clears ``adc_overflow``, ``realign``, the sticky ``overtake``, ``arm_refused``,
-       ``bist_refused`` and the CRC error count
-     - the flags when the write reaches the core, the CRC error count at the packet's end
+       ``bist_refused`` and the downlink error count
+     - the flags when the write reaches the core, the error count at the packet's end
    * - 0x12
      - ``BIAS_EN``
      - 0
@@ -367,7 +375,7 @@ bytes, and a status packet has 16 bytes.
      - {0000, ``strap[3:0]``}
      - as line packet
    * - 11
-     - downlink CRC error count
+     - downlink error count (CRC errors only up to release 1.3)
      - as line packet
 
 The payload is sent point by point, each point lane by lane, each lane element by element, with 4
@@ -382,7 +390,7 @@ packet including its CRC is always 0x2144DF1C. Just after reset with ``strap`` a
 a status packet is A5 53 00 00 02 00 00 00 00 00 05 00 7A 4D 8E 45.
 
 Bytes 5 to 9 come from a snapshot of the core's status taken just before the header. Bytes 10 and
-11 are read in the link domain as they are sent, so a CRC error counted during the header can
+11 are read in the link domain as they are sent, so an error counted during the header can
 appear in byte 11 of the same packet. A line packet is started once the line-ready event (element
 0 of the line's last unit written) has reached the framer and the framer is free, and a waiting
 line packet goes before a waiting status request.
@@ -461,10 +469,10 @@ Status
      - any bit of the fail map is set at the end of a run
      - the next accepted ``BIST_START``
 
-Reset clears every flag, the fail map and the CRC error count. A fail-map bit is set when a read
+Reset clears every flag, the fail map and the downlink error count. A fail-map bit is set when a read
 of that memory returns a wrong value, bits 0 to 7 for ``u_line_mem0`` to ``u_line_mem7`` and bits
 8 and 9 for ``u_comb_mem0`` and ``u_comb_mem1``. The map is cleared by the next accepted
-``BIST_START`` and not by ``STATUS_CLEAR``. The CRC error count saturates at 255.
+``BIST_START`` and not by ``STATUS_CLEAR``. The downlink error count saturates at 255.
 
 ``temp_valid`` is 1 once a temperature code has been captured since ``BIAS_EN`` was set, and 0
 while ``BIAS_EN`` is 0. ``temp_code`` holds the last code captured, also after ``BIAS_EN`` is
@@ -648,10 +656,10 @@ the same result.
      - The event wins and its flag stays set.
    * - ``STATUS_CLEAR`` during a line
      - The sticky flags clear. A line packet's own overtake bit is not sticky and is not affected.
-   * - ``STATUS_CLEAR`` and a CRC error
+   * - ``STATUS_CLEAR`` and a counted downlink error
      - They cannot meet, because each is taken at the end of its own packet.
    * - downlink packet during reset or before the core is ready
-     - ignored whole, not counted as a CRC error
+     - ignored whole, not counted as an error in either release
    * - ``STATUS_REQUEST`` during a line packet
      - The status packet follows the line packet, and any line ready by then goes first.
    * - ``STATUS_REQUEST`` while one is waiting

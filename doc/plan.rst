@@ -418,8 +418,11 @@ until the next packet. Packets are at least 14 link cycles apart and the core ta
 CRC error count are handled in the link domain. The strobe's pad flop resets high, so a packet
 already running when the link reset is released is not taken for a new one. The first nibble of
 the first packet accepted after reset is sampled on the second link edge after the release or
-later. Packets ignored because of reset or readiness, and packets of the wrong length, do not count
-as CRC errors.
+later. Packets ignored because of reset or readiness are never counted. Up to release 1.3 a packet
+of the wrong length is dropped without being counted. Release 1.4 counts it with the CRC errors in
+the downlink error count, through one changed term: the count's increment condition takes every
+packet end after an accepted start, unless the packet has 13 nibbles and a good CRC. The change is
+made in metal only, on the spare cells of release 1.3 (section Spare cells).
 
 Configuration, BIST and the analog interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -859,6 +862,79 @@ utilization, cells in keep-outs, macro pin sides and channels, halos, pad order 
 distance of the ADC input flops from their pads, macro placement, routing layers, scan flops,
 supply connections and TopMetal2 spacing. It also reads the ``func`` constraints and fails on a
 name that matches nothing or an unconstrained endpoint.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers carry spare cells, so that a late change to the logic can be made
+in the metal and via layers alone. The changes expected late are small: a decode or enable term, a
+counter or comparator bit, a flag with its clear, a mux select. Each group of spares holds the
+gates for about one such change and one flip-flop with asynchronous reset for a new flag or bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a group
+     - count
+     - used for
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - decode and enable terms, polarity
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term with its qualifier, set and clear of a flag
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - a counter or comparator bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path
+   * - ``sg13g2_buf_1``
+     - 1
+     - a long hop or a split load
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - a flag or counter bit
+   * - ``sg13g2_tielo``
+     - 4
+     - the 27 inputs, at most 8 on a tie net (the Liberty fanout limit)
+
+A group takes 194.1 um2. About 1% of the standard-cell area is kept for spares, and that area is
+taken on the final layout, which is about 1.10 times the placed cell area (section Die outline),
+so the flow places round(0.01 x 1.10 x placed logic area / 194.1 um2) groups. At release 1.2's
+placed logic of 0.827 mm2 that is 47 groups (9,125 um2), which moves utilization by about half a
+point, inside the 52 +- 1% band.
+
+The groups are placed right after global placement (``flow/spare_cells.tcl``). The core, taken
+from its rows, is cut into tiles of 300 um, and a tile whose standard cells cover at least 1.5% of
+it is a logic region. Every logic region gets one group, and the groups left over go to the
+regions in proportion to their cell area (largest remainders). A region's logic is cut along its
+longer side into slices of equal cell area, one for each of its groups, and a group is put at the
+logic cell nearest its slice's centroid, so that it lands in rows that hold logic. Three more
+groups sit at the centroids of the registers of the I/O units: ``adc_capture`` by the west pads,
+``downlink_rx`` and ``uplink_framer`` by the east pads. The legalizer then places the groups with
+the rest of the logic, after which they are fixed. No register may lie more than 350 um from the
+centre of a group. The farthest are the northern ADC input flops beside their pads, about 305 um
+from a group on release 1.2's placement.
+
+Every input of a spare is held low by a tie cell of its group, outputs are left open, and the
+flip-flop's D, CLK and RESET_B are tied low, so it is held in reset with Q at 0. Gates and tie
+cells are dont_touch, which keeps repair away from them. The flip-flops are not, because the
+clock tree builder stops on a dont_touch flop. They use the plain ``sg13g2_dfrbp_1``, which
+synthesis never maps, and so lie outside the scan chains and the clock trees. With a tie cell on
+its clock pin a spare flop is no timing endpoint. The floorplan check lists the spare flops by name
+as excluded from its scan flop and clock items and fails on any other register whose clock pin
+carries no clock. ``scripts/spare_table.py`` writes the table of spares (name, cell, place,
+nearest logic region) from the final layout into the integration notes, and fails when a logic
+region has no group, a register lies beyond 350 um, a spare is not fixed, or a spare input is
+off its tie net outside an ECO.
+
+An ECO that takes a spare flop connects its CLK to a leaf net of the clock tree of its domain that
+drives fewer than 8 sinks, its RESET_B to the net that the neighbouring registers of the same
+domain take their reset from, and its D to the new logic. The flop then joins that tree and is
+listed as an added sink in the ECO's frozen clock-tree item. It stays outside the scan chains.
+The instance names are ``spare_gNN_KIND_K`` (group NN, a kind from the table, index K), so that an
+ECO can pick the free cells of a group by name.
 
 Pads
 ~~~~

@@ -3,3 +3,4 @@
 # database after estimate_parasitics stops the session with EST-0104.
 source $::env(FLOW_SCRIPTS)/read_registers.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl

@@ -1,3 +1,10 @@
+# spare cells stay where the legalizer put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_g* [$inst getName]] } {
+    $inst setPlacementStatus FIXED
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)

@@ -435,9 +435,14 @@ while { [llength $pending] > 0 } {
   }
 }
 
+# Spare flops stay out of the chains and the clock trees until an ECO takes one, and are listed
+# by name.
+set spare_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if { [string match sg13g2_sdfrbpq_* $master] } {
+  if { [string match spare_g*_dff_* [$inst getName]] } {
+    lappend spare_flops [$inst getName]
+  } elseif { [string match sg13g2_sdfrbpq_* $master] } {
     incr scan_flops
     set enable [[$inst findITerm SCE] getNet]
     if { $enable == "NULL" || ![dict exists $enable_nets [$enable getName]] } {
@@ -449,6 +454,7 @@ foreach inst $cells {
 }
 result scan_flops [expr { $scan_flops > 0 && $plain_flops == 0 && $unhooked == 0 }] \
   "$scan_flops sg13g2_sdfrbpq flops, $plain_flops plain flops, $unhooked without a scan enable"
+puts "spare flops outside the chains and clock trees: [llength $spare_flops] ([lsort -dictionary $spare_flops])"
 
 # scan chains: traced from each scan-out pad back to its scan-in pad and held to the chain list
 proc net_driver_inst { net } {
@@ -653,6 +659,29 @@ set messages [sta::redirect_string_end]
 set unconstrained 0
 regexp {([0-9]+) unconstrained endpoints} $messages match unconstrained
 result constrained [expr { $unconstrained == 0 }] "$unconstrained unconstrained endpoints"
+
+# Every register's clock pin carries a clock, except the spare flops, whose clock pin a tie cell
+# holds so that they are no endpoints until an ECO connects them.
+set clocked [dict create]
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
+  dict set clocked [get_full_name $pin] 1
+}
+set unclocked {}
+set unclocked_spares {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if { [dict exists $clocked $name] } {
+    continue
+  }
+  set owner [get_full_name [get_cells -of_objects $pin]]
+  if { [lsearch -exact $spare_flops $owner] >= 0 } {
+    lappend unclocked_spares $owner
+  } else {
+    lappend unclocked $name
+  }
+}
+result clocked [expr { [llength $unclocked] == 0 && [llength $unclocked_spares] == [llength $spare_flops] }] \
+  "[dict size $clocked] register clock pins on a clock, [llength $unclocked_spares] spare flops excluded, unclocked: [lrange $unclocked 0 4]"
 
 if { [llength $failures] == 0 } {
   puts "floorplan check: PASS"

@@ -57,6 +57,15 @@ with open(values_file, "w") as out:
             counts[value] += 1
             out.write(f"{value}\n")
 print(f"chain flops: {counts[0]} reset to 0, {counts[1]} set to 1, {counts[2]} without reset")
+
+# Spare flops are plain flops outside the chains, clock pin tied, until an ECO takes one.
+chained = {line.split()[2].replace("\\", "") for line in open(chain_list)
+           if not line.startswith("#") and len(line.split()) >= 5 and line.split()[4] == "flop"}
+spares = sorted(name for name, (master, _) in cells.items()
+                if re.match(r"spare_g\d+_dff_\d+$", name) and master.startswith("sg13g2_dfrbp"))
+print(f"spare flops excluded from the chains: {len(spares)} ({' '.join(spares)})")
+if chained & set(spares):
+    sys.exit(f"spare flops in a chain: {sorted(chained & set(spares))}")
 PY
 
 # cell models

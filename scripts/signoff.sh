@@ -50,5 +50,8 @@ step signal_layers env CHECK_DB="$final/6_final.odb" openroad -no_init -no_splas
 step clock_trunk env CHECK_DB="$final/6_final.odb" openroad -no_init -no_splash -exit scripts/check_clock_trunk.tcl
 step tm2_spacing "${PYTHON_EXE:-python3}" scripts/check_tm2_spacing.py "$final/6_final.gds"
 
+# spare groups over every logic region, fixed and tied, and their table for the integration notes
+step spare_table make --no-print-directory spare-table
+
 echo "signoff scripts: $passed passed, $failed failed${failures:+ (}${failures# }${failures:+)}"
 [ "$failed" -eq 0 ]
