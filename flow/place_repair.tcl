@@ -1,7 +1,7 @@
 # spare cells stay where the legalizer put them
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match spare_g* [$inst getName]] } {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
   }
 }
 
