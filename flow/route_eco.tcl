@@ -120,7 +120,8 @@ if { $eco_kind == "shift" } {
   set half_period [expr { [get_property [get_clocks core_clk] period] / 2.0 }]
   set clock_pins {}
   set total 0.0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  # registers on a clock only: a spare flop's clock pin is held by a tie cell and has no arrival
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [all_clocks]] -filter "is_clock==1"] {
     if { [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] } {
       lappend clock_pins $pin
       set total [expr { $total + [clock_arrival $pin $half_period] }]

@@ -1,10 +1,14 @@
 #!/bin/bash
 # the full sign-off run on the final layout, then the project's own checks
 # usage: scripts/signoff.sh   (after make final; prints a pass/fail line for each step)
+#        SIGNOFF_CONFIG=signoff/nerine_eco.toml FINAL=build/eco/final scripts/signoff.sh   (the ECO)
 set -u
 cd "$(dirname "$0")/.."
 
-final=build/nerine/final
+config=${SIGNOFF_CONFIG:-signoff/nerine.toml}
+final=${FINAL:-build/nerine/final}
+run=build/signoff/$(basename "$config" .toml)
+checks=${CHECKS:-build}
 cores=${NUM_CORES:-8}
 passed=0
 failed=0
@@ -25,23 +29,23 @@ step() {
 }
 
 # every check of the command, both modes, every corner
-step signoff signoff run signoff/nerine.toml --record -j "$cores"
+step signoff signoff run "$config" --record -j "$cores"
 
 # supply EM at the workload's power from the run's current files
-step em python3 scripts/em_check.py --ir build/signoff/nerine/ir --def "$final/6_final.def"
+step em python3 scripts/em_check.py --ir "$run/ir" --def "$final/6_final.def"
 
 # utilization at 52 +- 1 % of the free area, keep-outs, pin sides, macro orientation and chains on
 # the final layout
 step floorplan env CHECK_ODB="$(pwd)/$final/6_final.odb" UTIL_TOLERANCE=1.0 UTIL_GROWTH=1.0 make --no-print-directory check-floorplan
 
 # four-state reset of the final netlist
-step reset_xcheck env OUT=build/reset_xcheck_final scripts/reset_xcheck.sh "$final/6_final.v"
+step reset_xcheck env OUT="$checks/reset_xcheck_final" scripts/reset_xcheck.sh "$final/6_final.v"
 
 # a pattern through every scan chain of the final netlist
-step scan_flush scripts/scan_flush.sh "$final/6_final.v" "$final/scan_chains.txt" build/scan_flush_final
+step scan_flush scripts/scan_flush.sh "$final/6_final.v" "$final/scan_chains.txt" "$checks/scan_flush_final"
 
 # March C- on every memory port in the final netlist, and one memory fault seen by it
-step bist_netlist scripts/bist_netlist.sh "$final/6_final.v" build/bist_netlist_final
+step bist_netlist scripts/bist_netlist.sh "$final/6_final.v" "$checks/bist_netlist_final"
 
 # signal and clock wiring on Metal1 to Metal5 only, on the routed database
 step signal_layers env CHECK_DB="$final/6_final.odb" openroad -no_init -no_splash -exit scripts/check_signal_layers.tcl
@@ -51,7 +55,13 @@ step clock_trunk env CHECK_DB="$final/6_final.odb" openroad -no_init -no_splash 
 step tm2_spacing "${PYTHON_EXE:-python3}" scripts/check_tm2_spacing.py "$final/6_final.gds"
 
 # spare groups over every logic region, fixed and tied, and their table for the integration notes
-step spare_table make --no-print-directory spare-table
+step spare_table make --no-print-directory spare-table SPARE_DEF="$final/6_final.def" SPARE_TABLE="$checks/spare_table.rst" \
+    ${SPARE_ARGS:+SPARE_ARGS="$SPARE_ARGS"}
+
+# changed masks of the ECO against its start
+if [ -n "${MASKS:-}" ]; then
+    step masks make --no-print-directory eco-masks
+fi
 
 echo "signoff scripts: $passed passed, $failed failed${failures:+ (}${failures# }${failures:+)}"
 [ "$failed" -eq 0 ]
