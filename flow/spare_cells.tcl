@@ -220,9 +220,9 @@ foreach place $places {
         continue
       }
       if { $tie_net == "" || $tie_pins == $spare_tie_fanout } {
-        set tie_name ${prefix}_tie_$tie_index
-        set tie_net [odb::dbNet_create $block $tie_name]
-        [[$block findInst $tie_name] findITerm L_LO] connect $tie_net
+        # A net may not share its tie cell's name, since a Verilog reader rejects the netlist then.
+        set tie_net [odb::dbNet_create $block ${prefix}_low_$tie_index]
+        [[$block findInst ${prefix}_tie_$tie_index] findITerm L_LO] connect $tie_net
         lappend tie_nets $tie_net
         incr tie_index
         set tie_pins 0

@@ -182,7 +182,7 @@ def main():
         for (inst, pin), net in pin_net.items():
             if inst != name:
                 continue
-            tied = net.startswith(f"spare_g{group}_tie_") and any(
+            tied = net.startswith(f"spare_g{group}_low_") and any(
                 SPARE.match(other) and SPARE.match(other).group(2) == "tie" for other, _ in nets[net])
             if not tied:
                 used.add(name)
