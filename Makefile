@@ -208,6 +208,9 @@ layout-picture:
 clean:
 	rm -rf $(BUILD)
 
+# the ECO of release 1.4: patched sources, their synthesis and logic patch, and the layout
+include $(ROOT)/eco/source.mk $(ROOT)/eco/logic.mk
+
 # landing checks
 ci:
 	scripts/ci.sh
