@@ -254,3 +254,50 @@ after RTL freeze, and were worked through the same way before the design was cha
        to build and check, and one line for each open item. The narrative is in the run records
        and the plan.
      - the README's sections against the list above
+   * - frozen layers of the ECO
+     - The frozen check compares only the layers that its configuration names. Naming the layers
+       that the ECO changes would fail on the ECO's own wires, and the grid layers would go
+       unchecked.
+     - high
+     - The ECO's frozen table names every routing and cut layer that must stay as in release 1.3:
+       Via4 to TopMetal2 and each lower layer that the ECO does not change. The changed layers are
+       set before the run and never include Metal5, TopMetal1 or TopMetal2.
+     - the ECO's sign-off run with the unchanged layers listed (not yet run, since release 1.3 is
+       not yet released)
+   * - twelve bench runs
+     - The sign-off command takes at most twelve bench runs, and the bench already has twelve, so
+       new runs for the error-count cases would stop the bench check.
+     - medium
+     - The cases for the error count go into the existing runs of the patched bench.
+     - the patched bench in CI with twelve runs (3.2 s for all twelve)
+   * - spare flops as endpoints
+     - A spare flop whose clock pin a tie cell holds could count as an unconstrained endpoint and
+       fail the floorplan check in CI, or an exclusion by pattern could hide another unclocked
+       register.
+     - medium
+     - The floorplan check lists the spare flops by name and fails on any other register whose
+       clock pin carries no clock, and on any unconstrained endpoint.
+     - the floorplan check with the spares in (first release run of the spare cells), seen to fail
+       on one other unconstrained pin (``ul_valid`` without its output delay) and on a register
+       whose clock pin was moved onto a tie net
+   * - base of release 1.4
+     - A rebuild of release 1.3 at another thread count gives other base layers, which the frozen
+       check and the mask XOR would still accept against that rebuild.
+     - high
+     - The flow's thread count is fixed in the Makefile, the run record of release 1.3 holds the
+       digest of its final DEF, and the ECO stops when the rebuilt start differs.
+     - the digest check, seen to stop on a start with one cell moved
+   * - release run length
+     - Signing off release 1.3 and the ECO in one run would take about 3.5 hours.
+     - low
+     - ``make signoff`` rebuilds release 1.3, checks its digest and signs off the ECO only. Release
+       1.3's own sign-off has a target of its own and stays with its release run.
+     - the time in the run record of release 1.4 (not yet run)
+   * - no spare cells
+     - Release 1.2 has no spare cells, so any late change to the logic needs a new set of base
+       masks.
+     - high
+     - Release 1.3 places 49 spare groups over every logic region (specification, section Spare
+       cells).
+     - the spare table script on the first release run of the spare cells (31 logic regions, 49
+       groups), seen to fail with one group taken out

@@ -404,6 +404,15 @@ judged. Area is standard-cell area.
      - 0
      - 0.950 (global route), 0.959 (final)
      - Release run of release 1.2
+   * - spare cells, first release run (commit ``ab9bcfe``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream (SIGNOFF FAIL)
+     - -0.072 (sign-off, func, slow; the scan hop into the framer)
+     - -0.07
+     - +0.075 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 0.960 (global route), 0.970 (final)
+     - Spare cells, first release run
 
 RTL freeze
 ----------

@@ -48,11 +48,33 @@ every figure of the table except the proof, which `make ci` runs.
 | surviving reset mutants unobservable | proof | both proven, controls fail | `make prove` |
 | hand-off views read back | every view read by a tool | all 11 | `scripts/views.sh` |
 
+## Spare cells and the first ECO (in progress)
+
+Release 1.3 adds 49 groups of spare cells to the base layers (specification, section Spare cells),
+and release 1.4 is to make the downlink error count (interface specification, section Downlink
+packets) as a metal-only ECO on release 1.3's layout. Neither is released yet. The main branch
+builds the layout with spare cells, so the figures above belong to release 1.2's commit and not to
+the branch head.
+
+- The first release run of the spare cells, on commit `ab9bcfe` (run record "Spare cells, first
+  release run"), ended `SIGNOFF FAIL`: its layout passed DRC, LVS, antennas and the project's
+  layout scripts at 52.7% utilization, but every reader of the final netlist stopped on tie nets
+  named as their cells (renamed since, and the failed checks passed on a renamed copy), and one
+  scan hop into the framer misses setup in the functional mode by 0.072 ns.
+- The ECO's patched design (`eco/*.patch`, `make eco-source`) passes the bench, coverage and
+  mutants in CI. `make eco-logic` finds the changed registers (`crc_errors`), proves every other
+  point unchanged and maps the change onto four spare gates of one group, proved against the
+  patched netlist. The layout step, its sign-off and the mask list are not yet run on a released
+  base.
+
 ## Open items
 
 - Top-layer check: a `tool:` row in `signoff/pending`, since every port is a bond pad on TopMetal2 (42 nets). `scripts/check_signal_layers.tcl` stands in and passes.
 - Surviving mutant: the mixer's `product_valid` left unreset survives the mutant run. In a simulation probe its one stale pulse after a test-mode reset carried zero data into registers at reset (the sign-off command's own proof did not finish), and `make prove` shows it changes no output of the mixer when the reset spans a clock edge. The scan flush on the final netlist checks that every flop is at its reset value after that reset.
 - Hold margin: the worst hold path, +0.041 ns at the fast corner, is a comb memory's data input.
+- Scan hop of chain 7 into the framer: -0.072 ns in the functional mode at the slow corner in the first release run with spare cells (+0.365 ns in release 1.2), set by the port-B clock's latency through the clock switch.
+- Spare flops in the constrained check: `tool:` rows, since the check counts their tied clock pins; the floorplan check's clocked item stands in.
+- Releases 1.3 and 1.4: neither release run has passed yet.
 
 ## Build and check
 
@@ -64,7 +86,7 @@ ci` is the test command. Generated files go to `build/`, and no kit file is copi
 
 | command | what it does |
 |---|---|
-| `make ci` | lint, model self-checks, `signoff run` on lock, design, bench, coverage and mutants, `make prove`, the flow through placement, `signoff run --early` and the floorplan check |
+| `make ci` | lint, model self-checks, `signoff run` on lock, design and bench, the same with coverage and mutants on the ECO's patched copy, `make prove`, the flow through placement, `signoff run --early` and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage in `build/nerine` (`route` stops at its own gate and ends with the post-route ECO) |
 | `make signoff` | the release run: the flow to the filled stream, `signoff run signoff/nerine.toml --record` and the project's scripts |
 | `make views` | the hand-off views (stream with seal ring and fill, LEF, Liberty and SPEF per corner, netlist, SDC per mode), each read back by a tool |
@@ -72,6 +94,8 @@ ci` is the test command. Generated files go to `build/`, and no kit file is copi
 | `make lint`, `make prove` | Verilator lint with the kit's models, and the proofs of the surviving reset mutants |
 | `make bist-netlist` | March C- on every memory port of the final netlist, and a stuck read bit that it must find |
 | `make activity`, `make power-integrity` | the workload's activity, and power, drop maps and EM tables from the sign-off run |
+| `make eco-source`, `make eco-logic` | the ECO's patched copy of the design, and its logic patch on the spare cells of the final layout (`build/eco/patch.json`) |
+| `make spare-table` | the spare cells of the final layout, checked, as a table for the integration notes |
 | `make analog-views`, `make layout-picture` | the analog corner's views checked against the corner, and a picture of a stage's layout |
 | `scripts/bench_lanes.sh N`, `python3 model/gen_cases.py` | the workload, line and arming runs at `LANES` = N, and the expected packets in `tests/cases` |
 
@@ -80,6 +104,7 @@ ci` is the test command. Generated files go to `build/`, and no kit file is copi
 | folder | contents |
 |---|---|
 | `rtl/`, `constraints/` | one module per file (`nerine` the top with its pads, `nerine_core` the logic), and the SDC of the `func` and `shift` modes |
+| `eco/` | the ECO of release 1.4: patches of RTL, model, cases and bench, and its scripts |
 | `tb/`, `model/` | the self-checking testbench, the analog corner's model, the bit-exact reference model and the case generator |
 | `tests/` | generated cases in `cases/`, reset-mutant proofs in `formal/` |
 | `flow/`, `scripts/` | the flow on OpenROAD-flow-scripts, the project's own checks, CI, sign-off, views and reports |
