@@ -209,7 +209,7 @@ clean:
 	rm -rf $(BUILD)
 
 # the ECO of release 1.4: patched sources, their synthesis and logic patch, and the layout
-include $(ROOT)/eco/source.mk $(ROOT)/eco/logic.mk
+include $(ROOT)/eco/source.mk $(ROOT)/eco/logic.mk $(ROOT)/eco/layout.mk
 
 # landing checks
 ci:

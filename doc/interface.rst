@@ -224,12 +224,12 @@ and a status request as 5 1 3 0 0 0 0 0 0 0 0 1 9.
      - unchanged
 
 Up to release 1.3 the count holds CRC errors only. In release 1.4 it is the downlink error count,
-which also counts packets of the wrong length. A run of
-``dl_strobe`` that drops low for one or more cycles ends a packet at each fall, so a packet cut by a
-one-cycle drop counts once for each part. Only packets whose first nibble comes after readiness has
-passed are counted, the same condition as for acceptance (the row on readiness below). In release
-1.4 a run of 12 or 14 nibbles, or one cut after nibble 1 or after nibble 12, thus adds 1 for each
-part. The count is cleared by ``STATUS_CLEAR`` and by reset in both releases.
+which also counts packets of the wrong length. Each fall of ``dl_strobe`` ends a packet, so a
+packet cut by a one-cycle drop is two packets and counts once for each part that ends. Only
+packets whose first nibble comes after readiness has passed are counted, the same condition as for
+acceptance (the row on readiness below). In release 1.4 a run of 12 or 14 nibbles adds 1, and a
+13-nibble packet cut by a drop after its first or its twelfth nibble adds 2. The count is cleared
+by ``STATUS_CLEAR`` and by reset in both releases.
 
 An accepted write takes effect in the core at most two link cycles and six core cycles after the
 first rising edge of ``dl_clk`` that samples ``dl_strobe`` low. Every accepted packet is passed to

@@ -901,9 +901,10 @@ gates for about one such change and one flip-flop with asynchronous reset for a 
 
 A group takes 194.1 um2. About 1% of the standard-cell area is kept for spares, and that area is
 taken on the final layout, which is about 1.10 times the placed cell area (section Die outline),
-so the flow places round(0.01 x 1.10 x placed logic area / 194.1 um2) groups. At release 1.2's
-placed logic of 0.827 mm2 that is 47 groups (9,125 um2), which moves utilization by about half a
-point, inside the 52 +- 1% band.
+so the flow places round(0.01 x 1.10 x placed logic area / 194.1 um2) groups. The placed logic of
+release 1.3 is 0.872 mm2, which gives 49 groups (833 cells, 9,513 um2). On the final layout they
+are 0.98% of the 0.968 mm2 of standard cells and about half a point of utilization, inside the
+52 +- 1% band.
 
 The groups are placed right after global placement (``flow/spare_cells.tcl``). The core, taken
 from its rows, is cut into tiles of 300 um, and a tile whose standard cells cover at least 1.5% of
@@ -914,8 +915,8 @@ logic cell nearest its slice's centroid, so that it lands in rows that hold logi
 groups sit at the centroids of the registers of the I/O units: ``adc_capture`` by the west pads,
 ``downlink_rx`` and ``uplink_framer`` by the east pads. The legalizer then places the groups with
 the rest of the logic, after which they are fixed. No register may lie more than 350 um from the
-centre of a group. The farthest are the northern ADC input flops beside their pads, about 305 um
-from a group on release 1.2's placement.
+centre of a group. The farthest are the northern ADC input flops beside their pads, 302 um from a
+group on the final layout of release 1.3, whose 31 logic regions each hold at least one group.
 
 Every input of a spare is held low by a tie cell of its group, outputs are left open, and the
 flip-flop's D, CLK and RESET_B are tied low, so it is held in reset with Q at 0. Gates and tie
