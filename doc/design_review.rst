@@ -262,8 +262,9 @@ after RTL freeze, and were worked through the same way before the design was cha
      - The ECO's frozen table names every routing and cut layer that must stay as in release 1.3:
        Via4 to TopMetal2 and each lower layer that the ECO does not change. The changed layers are
        set before the run and never include Metal5, TopMetal1 or TopMetal2.
-     - the ECO's sign-off run with the unchanged layers listed (not yet run, since release 1.3 is
-       not yet released)
+     - the frozen check of a trial ECO (a synthetic change of six nets) on the first release run of
+       the spare cells, 16 of 16 items with the nine unchanged layers listed, and failing with
+       Metal2 listed; the ECO's sign-off run on a released base has not run
    * - twelve bench runs
      - The sign-off command takes at most twelve bench runs, and the bench already has twelve, so
        new runs for the error-count cases would stop the bench check.
@@ -286,7 +287,7 @@ after RTL freeze, and were worked through the same way before the design was cha
      - high
      - The flow's thread count is fixed in the Makefile, the run record of release 1.3 holds the
        digest of its final DEF, and the ECO stops when the rebuilt start differs.
-     - the digest check, seen to stop on a start with one cell moved
+     - the digest check, seen to stop on a start with one cell moved by one site
    * - release run length
      - Signing off release 1.3 and the ECO in one run would take about 3.5 hours.
      - low

@@ -64,8 +64,13 @@ the branch head.
 - The ECO's patched design (`eco/*.patch`, `make eco-source`) passes the bench, coverage and
   mutants in CI. `make eco-logic` finds the changed registers (`crc_errors`), proves every other
   point unchanged and maps the change onto four spare gates of one group, proved against the
-  patched netlist. The layout step, its sign-off and the mask list are not yet run on a released
-  base.
+  patched netlist. `make eco-layout` routes a change on Metal1 to Metal3 with every other net
+  held. With a synthetic connection list of six nets on the first release run's layout (about 3.5
+  minutes), the command's frozen check passed with the nine unchanged routing and cut layers
+  listed and no cell added, removed, moved or resized, and the per-layer XOR showed changes on
+  Metal1 to Metal3, Via1 and Via2 alone. Spare pins that other nets' Metal2 covers cannot be
+  reached, which the logic step does not yet avoid. The ECO's whole sign-off, the mask list and a release run of either
+  release have not run yet.
 
 ## Open items
 
