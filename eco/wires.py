@@ -10,7 +10,6 @@ ROUTING_KEYWORDS = ("+ ROUTED", "+ FIXED", "+ COVER", "NEW")
 class Tech:
     def __init__(self, path):
         self.layers = []
-        self.kind = {}
         self.width = {}
         self.vias = {}
         with open(path) as lef:
@@ -21,7 +20,6 @@ class Tech:
             width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
             if kind and kind.group(1) in ("ROUTING", "CUT"):
                 self.layers.append(name)
-                self.kind[name] = kind.group(1)
                 if width:
                     self.width[name] = round(float(width.group(1)) * 1000)
         for match in re.finditer(r"^VIA\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S | re.I):
@@ -113,22 +111,9 @@ class Statement:
         points = " ".join(f"{x} {y}" + ("" if e is None else f" {e}") for x, y, e in self.points)
         return f"{self.layer}{' TAPER' if self.taper else ''} {points} {self.via or ''} {self.rect or ''}"
 
-    def def_text(self, first):
-        words = ["+ ROUTED" if first else "NEW", self.layer]
-        if self.taper:
-            words.append("TAPER")
-        for x, y, e in self.points:
-            words.append(f"( {x} {y}{'' if e is None else f' {e}'} )")
-        if self.via:
-            words.append(self.via)
-        if self.rect:
-            words.append("RECT ( {} {} {} {} )".format(*self.rect))
-        return " ".join(words)
-
 
 class Net:
     def __init__(self, lines):
-        self.lines = lines
         text = " ".join(line.strip() for line in lines)
         cut = len(text)
         for keyword in ROUTING_KEYWORDS[:3]:
@@ -218,7 +203,6 @@ def touches(first, second, gap=0):
 
 # shapes in buckets of a coarse grid, for overlap queries
 class Index:
-
     def __init__(self, step=5000):
         self.step = step
         self.buckets = collections.defaultdict(list)
@@ -250,7 +234,7 @@ def read_changes(path):
             if not words:
                 continue
             if words[0] == "net":
-                changes[words[1]] = {"new": words[2] == "new", "gained": [], "lost": []}
+                changes[words[1]] = {"gained": [], "lost": []}
             elif words[0] in ("gained", "lost"):
                 changes[words[1]][words[0]].append((words[2], words[3]))
             else:
