@@ -89,6 +89,21 @@ if { [info exists ::clock_tree_built] && $::clock_tree_built } {
   # the switch selects one clock at a time
   set_clock_groups -physically_exclusive -group port_b_link -group port_b_core
 
+  # Scan data pins are read only while scan_en is high, which this mode holds low, so the scan
+  # hops that port B's registers and lockup latches launch into link_clk's chains are false here.
+  # A lockup latch on port B's tree launches on the falling edge, 5.5 ns down that tree at the slow
+  # corner, and would be timed against link_clk's next edge. Shift mode times these hops at its
+  # own period. The scan flush proves every SCE pin a buffered copy of scan_en.
+  if { ![info exists ::env(FLOW_SCAN_EN_FREE)] } {
+    set link_scan_data {}
+    foreach pin [all_registers -clock {link_clk port_b_link} -data_pins] {
+      if { [string match */SCD [get_full_name $pin]] } {
+        lappend link_scan_data $pin
+      }
+    }
+    set_false_path -from [get_clocks port_b_link] -to $link_scan_data
+  }
+
   # Read data registered on port B feeds both the BIST compare (core_clk) and the framer
   # (link_clk), and port B's address and enables come from both. Only the pairing with the
   # selected clock is used, and the switch changes over only while the framer is stopped and the

@@ -66,6 +66,37 @@ spares = sorted(name for name, (master, _) in cells.items()
 print(f"spare flops excluded from the chains: {len(spares)} ({' '.join(spares)})")
 if chained & set(spares):
     sys.exit(f"spare flops in a chain: {sorted(chained & set(spares))}")
+
+# The functional mode's false path into the scan data pins rests on this: every scan flop's
+# SCE is the scan_en pad through non-inverting buffers alone, so holding scan_en low selects D.
+drivers = {}
+for name, (master, pins) in cells.items():
+    for pin in ("X", "Y", "Q", "Q_N", "p2c", "L_HI", "L_LO"):
+        if pin in pins:
+            drivers[pins[pin]] = name
+copies = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
+proved = 0
+for name, (master, pins) in sorted(cells.items()):
+    if "SCD" not in pins:
+        continue
+    net, seen = pins.get("SCE"), []
+    while net in drivers and len(seen) < 64:
+        driver = drivers[net]
+        seen.append(driver)
+        driver_master, driver_pins = cells[driver]
+        if driver_master == "sg13g2_IOPadIn":
+            net = driver_pins.get("pad")
+            break
+        if not copies.match(driver_master):
+            break
+        net = driver_pins.get("A")
+    if net != "scan_en" or cells[seen[-1]][0] != "sg13g2_IOPadIn":
+        sys.exit(f"scan enable: {name}/SCE is not a buffered copy of scan_en (ends at {net} "
+                 f"through {' '.join(seen) or 'no driver'})")
+    proved += 1
+if proved == 0:
+    sys.exit("scan enable: no scan flop in the netlist")
+print(f"scan enable: SCE of all {proved} scan flops is scan_en through buffers alone")
 PY
 
 # cell models
