@@ -39,7 +39,7 @@ stage_report = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl REPORT_STAGE
 	REPORT_MODE=$(3) RUN_LOG_NAME_STEM=report_$(1)_$(3)_$(2) > /dev/null && \
 	grep -h "^stage\|^route gate" $(LOGS)/report_$(1)_$(3)_$(2).log
 
-.PHONY: ci lint all synth floorplan place cts route final signoff views stage-report check-floorplan place-report layout-picture clean spare-table \
+.PHONY: ci lint all synth floorplan place cts route final signoff signoff-base views stage-report check-floorplan place-report layout-picture clean spare-table \
 	analog-views bist-netlist activity power-integrity prove
 
 all: final
@@ -117,34 +117,47 @@ $(OBJECTS)/nerine_analog.gds: $(ROOT)/views/nerine_analog.lef $(ROOT)/flow/analo
 	mkdir -p $(OBJECTS)
 	$(PYTHON_EXE) $(ROOT)/flow/analog_abstract.py $< $@
 
-# full build and every sign-off check
-signoff: final
+# release 1.3: every sign-off check on its own final layout
+signoff-base: final
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+
+# Release 1.4: release 1.3 rebuilt and held to its digest, the metal-only ECO on it, and the ECO's
+# sign-off. Release 1.3's own sign-off stays with signoff-base, so the run stays near two hours.
+signoff: final
+	$(MAKE) --no-print-directory eco-layout
+	NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=signoff/nerine_eco.toml FINAL=build/eco/final CHECKS=build/eco \
+		SPARE_ARGS=--used MASKS=1 scripts/signoff.sh
+
+# Hand-off from a final layout: release 1.3's by default, the ECO's with
+# HANDOFF=build/eco/final HANDOFF_WORK=build/eco SIGNOFF_RUN=build/signoff/nerine_eco
+# POWER_INTEGRITY=build/eco/power_integrity
+HANDOFF ?= $(BUILD)/final
+HANDOFF_WORK ?= $(BUILD)
 
 # workload activity on the final netlist
 activity:
-	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(BUILD)/final/6_final.v \
-		--work $(BUILD)/activity --tests workload --window $(BUILD)/views/workload.saif
+	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(HANDOFF)/6_final.v \
+		--work $(HANDOFF_WORK)/activity --tests workload --window $(HANDOFF_WORK)/views/workload.saif
 
 # power, drop maps and EM tables from the last sign-off run
 # The extra window lies inside the first BIST run of test=bist, which starts at about 64 us.
 SIGNOFF_RUN ?= $(ROOT)/build/signoff/nerine
 POWER_INTEGRITY ?= $(ROOT)/build/power_integrity
 power-integrity:
-	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(BUILD)/final/6_final.v \
-		--work $(BUILD)/activity --window $(BUILD)/views/workload.saif \
+	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(HANDOFF)/6_final.v \
+		--work $(HANDOFF_WORK)/activity --window $(HANDOFF_WORK)/views/workload.saif \
 		--phases $(POWER_INTEGRITY)/phases --extra bist 70000 240000
-	$(PYTHON_EXE) $(ROOT)/scripts/power_report.py --signoff $(SIGNOFF_RUN) --activity $(BUILD)/activity \
-		--window $(BUILD)/views/workload.saif --phases $(POWER_INTEGRITY)/phases \
+	$(PYTHON_EXE) $(ROOT)/scripts/power_report.py --signoff $(SIGNOFF_RUN) --activity $(HANDOFF_WORK)/activity \
+		--window $(HANDOFF_WORK)/views/workload.saif --phases $(POWER_INTEGRITY)/phases \
 		--tables $(POWER_INTEGRITY) --rst $(POWER_INTEGRITY)/rst
-	$(PYTHON_EXE) $(ROOT)/scripts/ir_map.py --ir $(SIGNOFF_RUN)/ir --def $(BUILD)/final/6_final.def \
+	$(PYTHON_EXE) $(ROOT)/scripts/ir_map.py --ir $(SIGNOFF_RUN)/ir --def $(HANDOFF)/6_final.def \
 		--pictures $(POWER_INTEGRITY) --tables $(POWER_INTEGRITY) --rst $(POWER_INTEGRITY)/rst
-	$(PYTHON_EXE) $(ROOT)/scripts/em_check.py --ir $(SIGNOFF_RUN)/ir --def $(BUILD)/final/6_final.def \
+	$(PYTHON_EXE) $(ROOT)/scripts/em_check.py --ir $(SIGNOFF_RUN)/ir --def $(HANDOFF)/6_final.def \
 		--tables $(POWER_INTEGRITY) --rst $(POWER_INTEGRITY)/rst
 
 # memory BIST on the final netlist
 bist-netlist: final
-	scripts/bist_netlist.sh $(BUILD)/final/6_final.v
+	scripts/bist_netlist.sh $(HANDOFF)/6_final.v
 
 # formal proofs of the reset mutants
 FORMAL ?= $(ROOT)/build/formal
@@ -153,7 +166,7 @@ prove:
 
 # hand-off views, each read back by a tool that uses it
 views: final
-	FINAL=$(BUILD)/final VIEWS=$(BUILD)/views scripts/views.sh
+	FINAL=$(HANDOFF) VIEWS=$(HANDOFF_WORK)/views PARASITICS=$(SIGNOFF_RUN)/parasitics scripts/views.sh
 
 # The kit's seal ring script takes its width along the cell's Y axis, so the die's height goes in as
 # width and its width as height.

@@ -36,7 +36,7 @@ eco-base:
 	fi; \
 	echo "eco-base: PASS, $(ECO_BASE)/6_final.def is the released base ($$found)"
 
-eco-layout: eco-base
+eco-layout: eco-base eco-logic
 	@test -s $(ECO_PATCH) || { echo "eco-layout: FAIL, no connection list $(ECO_PATCH)"; exit 1; }
 	@for layer in $(ECO_LAYERS); do \
 		case " $(ECO_GRID_LAYERS) " in *" $$layer "*) \
@@ -94,7 +94,7 @@ eco-layout: eco-base
 		--output $(ECO_WORK)/klayout.lyt --reference-dir $(ECO_FINAL) \
 		--lef-files $(call eco_flow,TECH_LEF) $(call eco_flow,SC_LEF) $(call eco_flow,ADDITIONAL_LEFS) \
 		--map-files $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/*.map)
-	cp $(ECO_BASE)/nerine_analog.gds $(ECO_FINAL)/
+	cp $(ECO_BASE)/nerine_analog.gds $(ECO_BASE)/scan_chains.txt $(ECO_FINAL)/
 	GDS_ALLOW_EMPTY='$(call eco_flow,GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=nerine \
 		-rd in_def=$(ECO_FINAL)/6_final.def -rd in_files="$(call eco_flow,GDS_FILES)" \
 		-rd seal_file=$(call eco_flow,SEAL_GDS) -rd out_file=$(ECO_WORK)/6_1_merged.gds \
