@@ -26,8 +26,12 @@ eco-synth: eco-source
 	cp $(ECO)/results/ihp-sg13g2/nerine/base/1_2_yosys.v $(ECO)/synth/1_synth.v
 
 # changed logic mapped onto the spare cells of the frozen final database, compared in functional
-# mode
+# mode. Spares with a pin that the router cannot reach through the frozen wiring are left out.
 eco-logic: eco-synth
+	$(PYTHON_EXE) $(ROOT)/eco/wires.py access --def $(ECO_BASE)/6_final.def \
+		--tech-lef $(call eco_flow,TECH_LEF) \
+		--cell-lef $(call eco_flow,SC_LEF) $(call eco_flow,ADDITIONAL_LEFS) \
+		--output $(ECO)/access.txt
 	$(PYTHON_EXE) $(ROOT)/eco/logic_patch.py \
 		--base $(ECO_BASE)/6_final.v \
 		--def $(ECO_BASE)/6_final.def \
@@ -36,4 +40,5 @@ eco-logic: eco-synth
 		--hold scan_en=0 --hold test_mode=0 \
 		--work $(ECO)/logic \
 		--patch $(ECO)/patch.json \
-		--report $(ECO)/logic_report.txt
+		--report $(ECO)/logic_report.txt \
+		--avoid $(ECO)/access.txt

@@ -119,8 +119,34 @@ def spare_cells(netlist, circuit, library):
                 used = True
         if any(instance.pins.get(pin) not in ties for pin in cell.inputs):
             used = True
-        spares[name] = {'group': int(match.group(1)), 'kind': match.group(2), 'cell': instance.cell, 'used': used}
+        spares[name] = {'group': int(match.group(1)), 'kind': match.group(2), 'cell': instance.cell, 'used': used,
+                        'avoided': []}
     return spares, ties
+
+
+# The pin access screen of eco/wires.py lists one blocked pin a line and ends with its count line.
+# A file without that line is taken as a screen that did not finish.
+def read_avoided(path, spares):
+    avoided = {}
+    summary = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r'^(\S+)/(\S+) (blocked .*)$', line)
+        if match:
+            name = match.group(1)
+            if name not in spares:
+                raise EcoError(f'{path}: {name} is not a spare gate of the base netlist')
+            avoided.setdefault(name, []).append(f'{match.group(2)} {match.group(3)}')
+        elif re.match(r'^access: \d+ of \d+ pins blocked', line):
+            summary = line
+        elif line.strip():
+            raise EcoError(f'{path}: unread line: {line}')
+    if summary is None:
+        raise EcoError(f'{path}: no count line, so the screen did not finish')
+    listed = int(summary.split()[1])
+    if listed != sum(len(pins) for pins in avoided.values()):
+        raise EcoError(f'{path}: the count line gives {listed} blocked pins, but '
+                       f'{sum(len(pins) for pins in avoided.values())} are listed')
+    return avoided, summary[len('access: '):]
 
 
 # rectification
@@ -503,7 +529,7 @@ def choose_spares(mapped, spares, places, centre):
         needed[instance.cell] = needed.get(instance.cell, 0) + 1
     groups = {}
     for name, spare in spares.items():
-        if spare['used']:
+        if spare['used'] or spare['avoided']:
             continue
         groups.setdefault(spare['group'], []).append(name)
     if not needed:
@@ -613,6 +639,8 @@ def apply_patch(netlist, library, connections, spares, ties):
         if name in spares:
             if spares[name]['used']:
                 raise EcoError(f'patch: spare {name} is already in use')
+            if spares[name]['avoided']:
+                raise EcoError(f'patch: spare {name} is avoided, {spares[name]["avoided"][0]}')
             if pin in cell.inputs and old not in ties:
                 raise EcoError(f'patch: spare input {name}/{pin} is not on a tie net')
         else:
@@ -672,6 +700,7 @@ def main():
     parser.add_argument('--patch', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--check', help='check this connection list instead of making one')
+    parser.add_argument('--avoid', help='blocked spare pins from eco/wires.py access, whose spares stay unused')
     args = parser.parse_args()
 
     log = Log()
@@ -717,8 +746,19 @@ def main():
               sum(places[name][1] for name in registers) / len(registers))
 
     spares, ties = spare_cells(base_netlist, base, library)
-    log.step(f'{len(registers)} changed registers, {sum(not spare["used"] for spare in spares.values())} '
+    unused = [name for name, spare in spares.items() if not spare['used']]
+    log.step(f'{len(registers)} changed registers, {len(unused)} '
              f'unused spare gates in {len({spare["group"] for spare in spares.values()})} groups')
+    screen = None
+    if args.avoid:
+        avoided, screen = read_avoided(args.avoid, spares)
+        for name, pins in avoided.items():
+            spares[name]['avoided'] = pins
+        free = [name for name in unused if not spares[name]['avoided']]
+        log.step(f'{args.avoid}: {len(avoided)} spare gates avoided, {len(free)} left')
+        if not free:
+            raise EcoError(f'all {len(unused)} unused spare gates are avoided in {args.avoid}, so none is left '
+                           f'for the patch')
 
     if args.check:
         patch = json.loads(Path(args.check).read_text())
@@ -871,6 +911,33 @@ def main():
     report.append(f'groups used        {", ".join(f"{group:02d}" for group in chosen)}')
     report.append(f'new nets           {", ".join(new_nets)}')
     report.append(f'connections        {len(connections)}')
+    report.append('')
+    if screen is None:
+        report.append('spares avoided for pin access: no screen given')
+    else:
+        # Avoided gates of the chosen groups and of every group nearer the centre, which explain
+        # why a nearer group was passed over.
+        group_places = {}
+        for name, spare in spares.items():
+            if name in places:
+                group_places.setdefault(spare['group'], []).append(places[name])
+        group_distance = {group: abs(sum(x for x, _ in points) / len(points) - centre[0]) +
+                          abs(sum(y for _, y in points) / len(points) - centre[1])
+                          for group, points in group_places.items()}
+        farthest = max(group_distance[group] for group in chosen) if chosen else 0.0
+        near = sorted((group for group in group_distance if group in chosen or group_distance[group] <= farthest),
+                      key=group_distance.get)
+        report.append(f'spares avoided for pin access ({screen})')
+        report.append(f'  {sum(1 for spare in spares.values() if spare["avoided"])} spare gates avoided in all, listed here for '
+                      f'groups {", ".join(f"{group:02d}" for group in near)} '
+                      f'(the chosen ones and any nearer)')
+        for group in near:
+            names = sorted(name for name, spare in spares.items() if spare['group'] == group and spare['avoided'])
+            report.append(f'  group {group:02d} at {group_distance[group]:.1f} um'
+                          f'{", chosen" if group in chosen else ""}: {len(names)} avoided')
+            for name in names:
+                for reason in spares[name]['avoided']:
+                    report.append(f'    {name:24s} {reason}')
     report.append('')
     report.append(f'check: the connection list applied to the base netlist agrees with the patched netlist at '
                   f'every point in simulation, and {len(keys)} points touched by it are proven equal')
