@@ -643,8 +643,17 @@ against ``core_clk`` with the same 0 to 10 ns at the pin.
      - as crossings
      - Only the pairing with the selected clock is used, and the switch changes over only while
        the framer is stopped and the memories are disabled.
+   * - from ``port_b_link`` to the SCD pins of ``link_clk`` and ``port_b_link`` registers
+     - func (sign-off)
+     - false path
+     - SCD is read only with ``scan_en`` high, which this mode holds low, and the shift mode times
+       these scan hops at 40 ns. Without it a lockup latch on port B's tree, which launches on the
+       falling edge at the far end of the switch, is timed against the framer's next edge.
 
-The constraints hold no full false path, which sign-off rejects. Inputs have a 1.0 ns transition and
+The one false path lies inside the link clock, so it rests on a proof: the scan flush script
+traces the SCE pin of every scan flop in the final netlist back through buffers alone to the
+``scan_en`` pad, and fails on any other driver, so holding ``scan_en`` low selects D at every scan
+flop. The crossings keep their bounds, because the exception starts only at ``port_b_link``. Inputs have a 1.0 ns transition and
 no driving cell, because a driving cell would add its own delay to the budgets, which are given at
 the pins. Outputs drive 2.0 pF of trace and receiver, the load that the output pad
 ``sg13g2_IOPadOut16mA`` is specified for: its Liberty limits the pad pin to 2.1 pF at the slow
@@ -936,6 +945,49 @@ domain take their reset from, and its D to the new logic. The flop then joins th
 listed as an added sink in the ECO's frozen clock-tree item. It stays outside the scan chains.
 The instance names are ``spare_gNN_KIND_K`` (group NN, a kind from the table, index K), so that an
 ECO can pick the free cells of a group by name.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.4 changes the downlink error count (interface specification, section Downlink packets)
+on release 1.3's layout without new base masks. Release 1.3's sources and scripts stay as they
+are, so that ``make`` rebuilds its final database, and the change to the RTL, model, cases and
+bench is a set of patches in ``eco/`` that ``make eco-source`` applies to a copy. The ECO starts
+only from the released layout: ``make eco-base`` compares the rebuilt final DEF with the digest
+that release 1.3's run record gives (``eco/base.sha256``) and stops on any difference, since a
+rebuild at another thread count gives other base layers.
+
+The logic step (``make eco-logic``) synthesizes the patched copy with the base's own synthesis,
+finds the registers whose next state differs from the final netlist by simulation, and proves
+every other register and output unchanged. It then looks for one net of the base netlist whose
+new function, fed from nets that already exist, gives the patched behaviour, maps that function
+onto spare gates and proves the patched netlist equal to the patched synthesis in the functional
+mode. The group is the one with the least wiring: the sum of its distances to the nearest pin of
+each base net that the new logic reads and to each load pin that it takes over. A spare pin counts
+as reachable only where a Via1 on a track crossing inside the pin, with its Metal2 pad and spacing,
+is clear of every other net, because the router leaves every other net where it is. Spare outputs
+are open in the base, so other nets' Metal2 often runs over them.
+
+The layout step (``make eco-layout``) connects the spare pins on the final database and routes
+only the changed nets. The changed layers are named before the run: Metal1 to Metal4 and Via1 to
+Via3. Metal5, TopMetal1 and TopMetal2 carry the grid, and they, Via4 and above, and the base layers
+are never touched. Each changed net is routed again whole, and two of the nets that the change
+reads run 300 um on Metal4 in the base. Held to Metal3 (five masks), one of them, a ``nor4_2`` output,
+grew from 492 to 1,134 um of wire, and its slew at the slow corner reached 2.56 ns against the
+Liberty limit of 2.51 ns. With Metal4 it stays at 1.81 ns, so Metal4 and Via3 are the fewest
+layers that work. The router works in a
+scratch session in which every other net is special wiring, because it moves the regular wiring
+of neighbouring nets otherwise, and the new wiring is then spliced into the database. A compare
+step fails when any wire or via of an unchanged net differs or a changed net differs outside the
+named layers. Fill is taken from release 1.3's stream on every layer but the changed metals, which
+are filled again by the flow's own fill step. ``make eco-masks`` lists the changed masks from a
+per-layer XOR of the two streams.
+
+The ECO has a sign-off configuration of its own (``signoff/nerine_eco.toml``), with the same limits
+as the base. Its bench is the patched one, ``files.synth`` is the patched synthesis, so that
+equivalence proves the patch, and a frozen table holds ports, pins, pin order, outline, placement,
+clock tree and base layers, and every routing and cut layer not named as changed, to release
+1.3's final database. Its goals allow no cell added, removed, moved or resized.
 
 Pads
 ~~~~

@@ -13,7 +13,9 @@ ECO_THREADS ?= 4
 ECO_ROUTE_ITERATIONS ?= 20
 
 # Changed layers, named before the run. Metal5 and the top metals carry the grid and never change.
-ECO_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3
+# Metal4 is among them because the changed nets are routed again whole: held to Metal3, a net
+# that reached the spares had its wire doubled and its driver's slew broke the Liberty limit.
+ECO_LAYERS ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 ECO_GRID_LAYERS = Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 
 eco_flow = $(shell $(ORFS) -s print-$(1) | sed 's/^[^:]*: *//')

@@ -523,7 +523,35 @@ def map_logic(candidate, folder, liberty, tag):
             'outputs': outputs, 'script': script_name, 'source': source}
 
 
-def choose_spares(mapped, spares, places, centre):
+# Places that the patch must wire to: every pin of each base net that it reads, and each moved
+# load pin. A group is as near as the sum of its distances to the nearest place of each.
+def wiring_anchors(circuit, candidate, places):
+    def instance_of(owner):
+        if owner[0] == 'gate':
+            return circuit.gates[owner[1]].instance
+        if owner[0] == 'point':
+            return circuit.points[owner[1]].instance
+        if owner[0] == 'source' and not owner[1].startswith('port:'):
+            return owner[1].split('/')[0]
+        return None
+
+    anchors = []
+    for net in candidate['inputs']:
+        owners = [circuit.driver[net]] if net in circuit.driver else []
+        owners += circuit.loads.get(net, [])
+        points = [places[name] for name in map(instance_of, owners) if name in places]
+        if not points:
+            raise EcoError(f'base net {circuit.names[net]} has no placed pin')
+        anchors.append(points)
+    for moves in candidate['moves']:
+        for instance, _, _ in moves:
+            if instance not in places:
+                raise EcoError(f'moved load {instance} has no place')
+            anchors.append([places[instance]])
+    return anchors
+
+
+def choose_spares(mapped, spares, places, centre, anchors=None):
     needed = {}
     for instance in mapped.instances.values():
         needed[instance.cell] = needed.get(instance.cell, 0) + 1
@@ -543,8 +571,13 @@ def choose_spares(mapped, spares, places, centre):
             raise EcoError(f'spare group {group} has no place in the DEF')
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    distance = {group: abs(group_place(group)[0] - centre[0]) + abs(group_place(group)[1] - centre[1])
-                for group in groups}
+    def wiring(group):
+        x, y = group_place(group)
+        if anchors is None:
+            return abs(x - centre[0]) + abs(y - centre[1])
+        return sum(min(abs(x - px) + abs(y - py) for px, py in points) for points in anchors)
+
+    distance = {group: wiring(group) for group in groups}
     nearest = sorted(groups, key=distance.get)
 
     def covers(chosen):
@@ -805,7 +838,8 @@ def main():
                 mapped[signature] = map_logic(candidate, work / 'mapping', liberty, f'candidate{len(mapped)}')
             mapping = mapped[signature]
             try:
-                chosen, assignment, distance = choose_spares(mapping['netlist'], spares, places, centre)
+                chosen, assignment, distance = choose_spares(mapping['netlist'], spares, places, centre,
+                                                             wiring_anchors(base, candidate, places))
             except EcoError as error:
                 unmapped.append((len(mapping['netlist'].instances), candidate))
                 if shortage is None or unmapped[-1][0] < shortage[0]:
@@ -895,7 +929,7 @@ def main():
     report.append(f'gates after mapping   {len(mapping["netlist"].instances)} ({mapping["script"]} script): '
                   + ', '.join(f'{count} {cell}' for cell, count in sorted(cells.items())))
     report.append('')
-    report.append('candidates of the last search (cells after mapping, spare groups, their distance, moved pins)')
+    report.append('candidates of the last search (cells after mapping, spare groups, the sum of their distances to the nets and pins they wire to, moved pins)')
     for (count, groups, distance, moved), other, _, _, _ in ranked:
         size = f', {len(other["extraction"]["gates"])} gates before mapping' if 'extraction' in other else ''
         report.append(f'  {count:3d} {groups:2d} {distance:6d} um {moved:3d}  {other["name"]}{size}')

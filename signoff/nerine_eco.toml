@@ -156,12 +156,12 @@ from = ["strap*"]
 reason = "address straps are tied on the board and never change while the chip runs"
 
 # A metal-only change on release 1.3's final layout, which make rebuilds and holds to the digest of
-# its DEF before the ECO starts. The ECO changes Metal1 to Metal3 and Via1 and Via2 (ECO_LAYERS in
+# its DEF before the ECO starts. The ECO changes Metal1 to Metal4 and Via1 to Via3 (ECO_LAYERS in
 # eco/layout.mk), so every other routing and cut layer is compared.
 [frozen]
 start = "build/nerine/final/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Cont", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Cont", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
