@@ -413,6 +413,15 @@ judged. Area is standard-cell area.
      - 0
      - 0.960 (global route), 0.970 (final)
      - Spare cells, first release run
+   * - release 1.3 (commit ``70e4bf3``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream (SIGNOFF OPEN, ``tool:`` rows only)
+     - +0.315 (sign-off, func, slow)
+     - 0
+     - +0.075 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 0.970 (final)
+     - Release run of release 1.3
 
 RTL freeze
 ----------
