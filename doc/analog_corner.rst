@@ -6,7 +6,8 @@ analog team. The digital flow treats it as a black box. Its LEF abstract and Lib
 ``views/``, its behavioural model is ``tb/nerine_analog_model.v``, and ``rtl/nerine_analog.v`` is
 the port-only module that the RTL instantiates as ``u_core.u_analog``. Until the analog team
 delivers its own views, ``scripts/analog_views.py`` writes the LEF and the three Liberty files for
-the corner's outline. The figures below are for the die of 2864 x 2780 um of release 1.2.
+the corner's outline. The figures below are those of release 1.3. Its die of 2864 x 2780 um, its
+pads and its corner are those of release 1.2.
 
 Outline and keep-out
 --------------------
@@ -174,7 +175,8 @@ Supply
 The core grid of ``flow/pdn.tcl`` reaches the block on TopMetal2. Straps 5 um wide at a pitch of
 75.6 um run east to west over the whole core, and seven straps of each net cross both bars of that
 net. Each crossing holds an array of 2 x 4 TopVia2 cuts, 14 arrays and 112 cuts for each net. The
-bars must run unbroken under every strap of their net.
+bars must run unbroken under every strap of their net. An eighth VSS strap, centred at y = 2417.68
+um, covers the block's northernmost 4 um, passes above the ends of the bars and joins neither.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +208,13 @@ The current that the grid can deliver to the bars was worked out as follows.
 
 1. The flow built the floorplan of the 2864 x 2780 um die with the block in its corner and the
    grid of ``flow/pdn.tcl`` (``scripts/analog_supply.py`` on the floorplan of the release run of
-   release 1.2).
+   release 1.3).
 2. OpenROAD's IR solver ran on that grid with each net fed at the bond pads of its six pads, the
    layer resistances of the technology LEF, and a probe current of 100 mA drawn by the block alone.
    The block's current enters through the TopVia2 arrays on its bars.
 3. The block's drop and the current in every grid wire and via scale with the block's current, and
-   they add to the core's own. The core's figures come from the sign-off run of release 1.2, on
-   the layout of commit ``c1aba2c`` (run record "Release run of release 1.2"). Its worst drop
+   they add to the core's own. The core's figures come from the sign-off run of release 1.3, on
+   the layout of commit ``70e4bf3`` (run record "Release run of release 1.3"). Its worst drop
    on each rail, and its largest share of the DC limit on each layer, are taken to fall where the
    block's do, which gives a lower bound.
 4. The allowed current is the smaller of the room left under 19.2 mV divided by the block's drop
@@ -229,11 +231,11 @@ The current that the grid can deliver to the bars was worked out as follows.
      - 25.60 mV
      - 21.80 mV
    * - core's worst drop, release run
-     - 3.86 mV
-     - 3.13 mV
+     - 3.97 mV
+     - 3.11 mV
    * - current within the drop limit
-     - 59.9 mA
-     - 73.7 mA
+     - 59.5 mA
+     - 73.8 mA
    * - worst TopMetal2 strap for 100 mA
      - 17.2 mA, 21.5% of 80 mA
      - 13.8 mA, 17.3% of 80 mA
@@ -244,15 +246,15 @@ The current that the grid can deliver to the bars was worked out as follows.
      - Metal1 rail at the block's southwest corner, 35.2%
      - Metal1 rail at the block's southwest corner, 25.9%
    * - core's largest Metal1 share, release run
-     - 17.7%
-     - 13.7%
+     - 17.3%
+     - 13.8%
    * - current within the EM limit
-     - 63.4 mA
-     - 101.7 mA
+     - 64.4 mA
+     - 101.3 mA
 
-The block may draw at most 59.9 mA on each supply at the die's peak workload, a limit set by the
+The block may draw at most 59.5 mA on each supply at the die's peak workload, a limit set by the
 static drop on VDD. The current in the VDD Metal1 rail at the block's southwest corner would allow
-63.4 mA. The figure is an estimate, because the core's drop and currents are placed at their
+64.4 mA. The figure is an estimate, because the core's drop and currents are placed at their
 worst, where the block's are. The drop along the block's own bars is not included and is the
 analog team's to hold. A bar's DC limit is 120 mA (8 um at 15 mA/um).
 
@@ -303,7 +305,7 @@ for the checks and over the load (0.001 to 0.1 pF) for the outputs.
 At every corner ``clk`` has 6 fF and a maximum transition of 0.5 ns, ``bias_en`` 4 fF and 1.0 ns,
 and each output a maximum load of 0.1 pF.
 
-On the layout of release 1.2, commit ``c1aba2c`` (run record "Release run of release 1.2"), with
+On the layout of release 1.3, commit ``70e4bf3`` (run record "Release run of release 1.3"), with
 extracted parasitics and the block in its corner, the block's pins had the following slack in
 functional mode.
 
@@ -316,15 +318,15 @@ functional mode.
      - setup, fast (ns)
      - hold, fast (ns)
    * - register to ``bias_en``
-     - 7.21
-     - 1.54
-     - 8.64
-     - 0.59
+     - 7.06
+     - 1.72
+     - 8.58
+     - 0.67
    * - ``temp_code``, ``temp_valid`` to registers
-     - 6.23
-     - 1.17
-     - 8.25
-     - 0.47
+     - 5.45
+     - 1.02
+     - 7.95
+     - 0.40
 
 A block whose clock-to-output is shorter than the Liberty's by more than the output hold slack
 fails hold at the fast corner until the die is repaired again.
