@@ -1091,8 +1091,8 @@ Each south pad therefore gets bars of its own (``flow/pdn.tcl``): a VSS pad a 20
 from its rail, under the VDD ring, to the VSS ring, and a VDD pad a TopMetal2 bar from its
 TopMetal2 pin onto a TopMetal1 bar under the VDD ring. Without them the two south pairs fed the
 core through the pad ring's own rails and carried about a tenth of a west or east pad's current.
-On the layout of release 1.2, with every pad joined, the static drop at the workload's power was
-0.322% on VDD and 0.260% on VSS, the worst grid wire carried 17.7% of its DC limit (22.1% at
+On the layout of release 1.3, with every pad joined, the static drop at the workload's power was
+0.330% on VDD and 0.259% on VSS, the worst grid wire carried 17.3% of its DC limit (21.6% at
 1.25 x, a VDD Metal1 rail at 1069.81 um, 366.66 um) and the worst via 3.5% (4.4% at 1.25 x, a
 TopVia2 array in the bar of ``u_pad_s03_vdd``), so the grid needs no widening at the pads or at
 the joint for these limits ("Power integrity", section "Summary"). The first routed layout read 0.40%, 0.37%, 32.2%
