@@ -262,15 +262,16 @@ after RTL freeze, and were worked through the same way before the design was cha
      - The ECO's frozen table names every routing and cut layer that must stay as in release 1.3:
        Via4 to TopMetal2 and each lower layer that the ECO does not change. The changed layers are
        set before the run and never include Metal5, TopMetal1 or TopMetal2.
-     - the frozen check of a trial ECO (a synthetic change of six nets) on the first release run of
-       the spare cells, 16 of 16 items with the nine unchanged layers listed, and failing with
-       Metal2 listed; the ECO's sign-off run on a released base has not run
+     - the ECO's sign-off on release 1.3's layout (run record "Release 1.4, metal-only ECO"),
+       frozen 14 of 14 items with the seven unchanged layers (Cont, Via4 to TopMetal2) listed; a
+       trial with Metal2 listed failed
    * - twelve bench runs
      - The sign-off command takes at most twelve bench runs, and the bench already has twelve, so
        new runs for the error-count cases would stop the bench check.
      - medium
      - The cases for the error count go into the existing runs of the patched bench.
-     - the patched bench in CI with twelve runs (3.2 s for all twelve)
+     - the patched bench in CI with twelve runs (3.2 s for all twelve), and in the ECO's sign-off
+       (17 of 17 items, gate-level 24 of 24)
    * - spare flops as endpoints
      - A spare flop whose clock pin a tie cell holds could count as an unconstrained endpoint and
        fail the floorplan check in CI, or an exclusion by pattern could hide another unclocked
@@ -278,7 +279,7 @@ after RTL freeze, and were worked through the same way before the design was cha
      - medium
      - The floorplan check lists the spare flops by name and fails on any other register whose
        clock pin carries no clock, and on any unconstrained endpoint.
-     - the floorplan check with the spares in (first release run of the spare cells), seen to fail
+     - the floorplan check with the spares in (release runs of release 1.3 and 1.4), seen to fail
        on one other unconstrained pin (``ul_valid`` without its output delay) and on a register
        whose clock pin was moved onto a tie net
    * - base of release 1.4
@@ -287,18 +288,22 @@ after RTL freeze, and were worked through the same way before the design was cha
      - high
      - The flow's thread count is fixed in the Makefile, the run record of release 1.3 holds the
        digest of its final DEF, and the ECO stops when the rebuilt start differs.
-     - the digest check, seen to stop on a start with one cell moved by one site
+     - the digest check, seen to stop on a start with one cell moved by one site, and on a
+       release-candidate layout made before the last change of the route ECO's constraints
    * - release run length
      - Signing off release 1.3 and the ECO in one run would take about 3.5 hours.
      - low
      - ``make signoff`` rebuilds release 1.3, checks its digest and signs off the ECO only. Release
        1.3's own sign-off has a target of its own and stays with its release run.
-     - the time in the run record of release 1.4 (not yet run)
+     - release 1.4's parts (run record "Release 1.4, metal-only ECO"): the rebuild of release 1.3
+       to its digest check took 117 minutes beside two other runs, the ECO 7 and its sign-off with
+       the scripts 66, about three hours together against 157 minutes for release 1.3 with its own
+       sign-off; ``make signoff`` of the ECO's commit in one run has not been timed
    * - no spare cells
      - Release 1.2 has no spare cells, so any late change to the logic needs a new set of base
        masks.
      - high
      - Release 1.3 places 49 spare groups over every logic region (specification, section Spare
        cells).
-     - the spare table script on the first release run of the spare cells (31 logic regions, 49
-       groups), seen to fail with one group taken out
+     - the spare table script on release 1.3's release run (31 logic regions, 49 groups, farthest
+       register 302 um) and on release 1.4 (4 spares used), seen to fail with one group taken out

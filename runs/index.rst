@@ -422,6 +422,15 @@ judged. Area is standard-cell area.
      - 0
      - 0.970 (final)
      - Release run of release 1.3
+   * - release 1.4, metal-only ECO (commit ``80eab67``) on release 1.3's release-run checkout
+     - ECO sign-off on the filled stream (SIGNOFF OPEN, ``tool:`` rows only)
+     - +0.315 (sign-off, func, slow)
+     - 0
+     - +0.075 (sign-off, shift, fast)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 0.970 (final)
+     - Release 1.4, metal-only ECO
 
 RTL freeze
 ----------
