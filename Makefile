@@ -130,13 +130,14 @@ signoff: final
 
 # Hand-off from a final layout: release 1.3's by default, the ECO's with
 # HANDOFF=build/eco/final HANDOFF_WORK=build/eco SIGNOFF_RUN=build/signoff/nerine_eco
-# POWER_INTEGRITY=build/eco/power_integrity
+# POWER_INTEGRITY=build/eco/power_integrity HANDOFF_DESIGN=build/eco/source/design.json
 HANDOFF ?= $(BUILD)/final
 HANDOFF_WORK ?= $(BUILD)
+HANDOFF_DESIGN ?= $(ROOT)/design.json
 
 # workload activity on the final netlist
 activity:
-	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(HANDOFF)/6_final.v \
+	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(HANDOFF)/6_final.v --design $(HANDOFF_DESIGN) \
 		--work $(HANDOFF_WORK)/activity --tests workload --window $(HANDOFF_WORK)/views/workload.saif
 
 # power, drop maps and EM tables from the last sign-off run
@@ -144,7 +145,7 @@ activity:
 SIGNOFF_RUN ?= $(ROOT)/build/signoff/nerine
 POWER_INTEGRITY ?= $(ROOT)/build/power_integrity
 power-integrity:
-	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(HANDOFF)/6_final.v \
+	$(PYTHON_EXE) $(ROOT)/scripts/bench_activity.py --netlist $(HANDOFF)/6_final.v --design $(HANDOFF_DESIGN) \
 		--work $(HANDOFF_WORK)/activity --window $(HANDOFF_WORK)/views/workload.saif \
 		--phases $(POWER_INTEGRITY)/phases --extra bist 70000 240000
 	$(PYTHON_EXE) $(ROOT)/scripts/power_report.py --signoff $(SIGNOFF_RUN) --activity $(HANDOFF_WORK)/activity \

@@ -51,8 +51,8 @@ def digest(paths):
 
 # cell models, as the scan flush builds them: Liberty functions, the clock gate written out,
 # and empty modules for pad ring cells without signal pins
-def build(netlist, work, threads):
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+def build(netlist, work, threads, design_file):
+    design = json.load(open(design_file))
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     dump = os.path.join(ROOT, "scripts/activity_dump.sv")
     analog = os.path.join(ROOT, "tb/nerine_analog_model.v")
@@ -71,7 +71,7 @@ def build(netlist, work, threads):
             raise CannotRun("missing %s" % path)
 
     binary = os.path.join(work, "obj/bench")
-    key = digest([netlist, dump, analog] + bench + libs + srams + data)
+    key = digest([design_file, netlist, dump, analog] + bench + libs + srams + data)
     stamp = os.path.join(work, "build.key")
     if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == key:
         return binary
@@ -96,6 +96,7 @@ def build(netlist, work, threads):
                "--trace-saif", "--trace-underscore", "-j", str(threads), "--build-jobs", str(threads),
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "-Mdir", os.path.join(work, "obj"), "-o", "bench"]
     command += ["-I" + os.path.join(ROOT, path) for path in design["bench"]["inc"]]
+    command += ["-D%s=%s" % item for item in sorted(design["bench"].get("defines", {}).items())]
     command += bench + [dump, netlist, cells, empty, analog] + srams
     run(command, os.path.join(work, "build.log"))
     with open(stamp, "w") as stream:
@@ -204,6 +205,8 @@ def main():
     parser.add_argument("--phases", metavar="DIR",
                         help="write the workload's phases and slices here")
     parser.add_argument("--slice-ns", type=float, default=3200.0)
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design.json of the bench to run (the ECO's patched copy for its netlist)")
     parser.add_argument("--extra", nargs=3, action="append", default=[],
                         metavar=("TEST", "FROM_NS", "TO_NS"),
                         help="also write a run's activity between two times (repeatable)")
@@ -212,11 +215,14 @@ def main():
     pool = None
     try:
         netlist = os.path.realpath(arguments.netlist)
+        design_file = os.path.realpath(arguments.design)
+        if not os.path.isfile(design_file):
+            raise CannotRun("no design file %s" % design_file)
         if not os.path.isfile(netlist):
             raise CannotRun("no netlist %s" % netlist)
         work = os.path.realpath(arguments.work)
         runs = os.path.join(work, "runs")
-        binary = build(netlist, os.path.join(work, "sim"), min(arguments.threads, 4))
+        binary = build(netlist, os.path.join(work, "sim"), min(arguments.threads, 4), design_file)
         # runs of an earlier netlist go with its build
         stamp = os.path.join(runs, "build.key")
         key = open(os.path.join(work, "sim", "build.key")).read()
@@ -227,7 +233,7 @@ def main():
         with open(stamp, "w") as stream:
             stream.write(key)
 
-        design = json.load(open(os.path.join(ROOT, "design.json")))
+        design = json.load(open(design_file))
         names = [entry.split()[0].split("=", 1)[1] for entry in design["bench"]["plusargs"]]
         tests = names if arguments.tests is None else arguments.tests
         if (arguments.window or arguments.phases) and "workload" not in tests:
