@@ -76,7 +76,7 @@ other 51 layers of the stream are equal.
 - Release 1.4 by one command: `make signoff` on a clean checkout of the ECO's commit has not run. Its parts have: the rebuild of release 1.3 with the committed digest (clean checkout of `2f20631`), and the ECO with its sign-off and scripts on the release run's checkout.
 - Surviving mutant: the mixer's `product_valid` left unreset survives the mutant run. In a simulation probe its one stale pulse after a test-mode reset carried zero data into registers at reset, and `make prove` shows it changes no output of the mixer when the reset spans a clock edge. The scan flush on the final netlist checks that every flop is at its reset value after that reset.
 - Hold margin: the worst hold path, +0.075 ns, is the scan input `adc_data[6]` in the shift mode at the fast corner.
-- Power integrity of release 1.4: `make power-integrity` on the ECO's layout simulates the released bench on the patched netlist, whose `test=registers` run then fails on the error count (header byte 11 is 04, should be 02), so the drop maps, EM tables and per-run power are release 1.3's. Release 1.4's own sign-off power, drop and EM script passed with the same figures.
+- Power integrity of release 1.4: the power-integrity document carries release 1.3's drop maps, EM tables and per-run power. On the ECO's netlist the released bench fails its `test=registers` run on the new error count (header byte 11 is 04, should be 02), so `make power-integrity` now takes the patched bench (`HANDOFF_DESIGN=build/eco/source/design.json`), which passes that run; the whole power-integrity run of release 1.4 with it is not in the documents. Release 1.4's own sign-off power, IR and EM script passed with release 1.3's figures to within 0.01 mW.
 - Spare pin access: the ECO's screen counts 189 of 1,764 spare gate pins as unreachable on release 1.3 (every `xor2` output among them), so later changes have fewer gates to choose from than the table lists.
 
 ## Build and check
@@ -97,7 +97,7 @@ ci` is the test command. Generated files go to `build/`, and no kit file is copi
 | `make check-floorplan` | floorplan, scan, supply and constraint checks on the placed design (utilization at 1.10 times the placed cell area, 52% +- 3; `make signoff` holds the final layout to 52% +- 1) |
 | `make lint`, `make prove` | Verilator lint with the kit's models, and the proofs of the surviving reset mutants |
 | `make bist-netlist` | March C- on every memory port of the final netlist, and a stuck read bit that it must find |
-| `make activity`, `make power-integrity` | the workload's activity, and power, drop maps and EM tables from the sign-off run |
+| `make activity`, `make power-integrity` | the workload's activity, and power, drop maps and EM tables from the sign-off run (the ECO's with the `HANDOFF` settings above and `HANDOFF_DESIGN=build/eco/source/design.json`) |
 | `make eco-source`, `make eco-logic` | the ECO's patched copy of the design, and its logic patch on reachable spare cells of the final layout (`build/eco/patch.json`) |
 | `make eco-base`, `make eco-layout`, `make eco-masks` | the digest check of the start, the ECO's wiring on Metal1 to Metal4 with every other net held, and the changed masks by per-layer XOR |
 | `make spare-table` | the spare cells of the final layout, checked, as a table for the integration notes |
