@@ -76,7 +76,7 @@ other 51 layers of the stream are equal.
 - Release 1.4 by one command: `make signoff` on a clean checkout of the ECO's commit has not run. Its parts have: the rebuild of release 1.3 with the committed digest (clean checkout of `2f20631`), and the ECO with its sign-off and scripts on the release run's checkout.
 - Surviving mutant: the mixer's `product_valid` left unreset survives the mutant run. In a simulation probe its one stale pulse after a test-mode reset carried zero data into registers at reset, and `make prove` shows it changes no output of the mixer when the reset spans a clock edge. The scan flush on the final netlist checks that every flop is at its reset value after that reset.
 - Hold margin: the worst hold path, +0.075 ns, is the scan input `adc_data[6]` in the shift mode at the fast corner.
-- Power integrity of release 1.4: the power-integrity document carries release 1.3's drop maps, EM tables and per-run power. On the ECO's netlist the released bench fails its `test=registers` run on the new error count (header byte 11 is 04, should be 02), so `make power-integrity` now takes the patched bench (`HANDOFF_DESIGN=build/eco/source/design.json`), which passes that run; the whole power-integrity run of release 1.4 with it is not in the documents. Release 1.4's own sign-off power, IR and EM script passed with release 1.3's figures to within 0.01 mW.
+- Power integrity of release 1.4: the power-integrity document carries release 1.3's drop maps, EM tables and per-run power. On the ECO's netlist the released bench fails its `test=registers` run on the new error count (header byte 11 is 04, should be 02), so `make power-integrity` now takes the patched bench (`HANDOFF_DESIGN=build/eco/source/design.json`), with which all 12 runs passed on the ECO's netlist; the tables and maps of that run were not finished, and are not in the documents. Release 1.4's own sign-off power, IR and EM script passed with release 1.3's figures to within 0.01 mW.
 - Spare pin access: the ECO's screen counts 189 of 1,764 spare gate pins as unreachable on release 1.3 (every `xor2` output among them), so later changes have fewer gates to choose from than the table lists.
 
 ## Build and check
