@@ -78,7 +78,7 @@ cts: place
 # Each ECO round then repairs the routed layout in four sessions (setup, shift-mode hold, hold, then
 # setup again) and routes the changed nets. The rounds stop at the first that changes nothing, so
 # that the last change is timed on the extraction of its own route.
-ECO_ROUNDS ?= 1 2 3 4 5
+ECO_ROUNDS ?= 1 2 3 4 5 6
 route: cts
 	$(if $(call changed,route,$(ROUTE_INPUTS)),$(ORFS) clean_route)
 	$(ORFS) grt

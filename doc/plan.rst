@@ -561,10 +561,12 @@ port B start at about the core tree's root rather than at one of its leaves. Eac
 tree through an ``sg13g2_buf_16`` beside it.
 
 In shift mode every flop is on a chain, so every flop must be clocked within 1.2 ns of the mean
-arrival (3% of the 40 ns period). The adc tree is much shallower than the core tree (1.78 ns
-against a mean of 3.10 ns at the slow corner with the input flops' own buffers), so the adc mux's
-test input passes two ``sg13g2_dlygate4sd3_1`` beside the mux (``adc_test_delay``), about 1.2 ns
-at the slow corner and 0.55 ns at the fast one. The functional ``adc_clk`` does not pass them.
+arrival (3% of the 40 ns period). The adc tree is shallower than the core tree, so the adc mux's
+test input passes one ``sg13g2_dlygate4sd3_1`` beside the mux (``adc_test_delay``), about 0.6 ns
+at the slow corner and 0.27 ns at the fast one. The functional ``adc_clk`` does not pass it. The
+ADC input flops should not be clocked later than the mean in shift mode either. Their scan-mode
+inputs are timed from the core clock pad with no input delay, so their hold delay grows with their
+clock arrival, and at the slow corner that delay lies on the functional mode's ADC setup paths.
 
 No routing layer crosses a line-memory block from north to south, because the macros block
 Metal4 and Metal5 runs east to west, and the southeast block's channel is closed at the core edge.
@@ -1169,7 +1171,7 @@ moved cells before it hands the layout on. The estimate per unit length is the p
 extract 1.23 to 1.30 times their placement estimate (``scripts/fit_wire_estimate.py``), and with
 the plain estimate a fanout buffer that the setup session added on the comb's phase select drove
 161 fF where it had seen 127 fF, which turned the session's +0.298 ns into -0.435 ns at sign-off.
-Up to five rounds run, so that each later round repairs on the extraction of the die as the round
+Up to six rounds run, so that each later round repairs on the extraction of the die as the round
 before routed it, and the loop stops at the first round that changes nothing. The last change is
 therefore always timed on the extraction of its own route. The clock buffers that the setup session
 enlarges or adds count as changes as well, and are legalized even when nothing else is repaired.
@@ -1181,6 +1183,14 @@ session then routes in detail only the nets left without wires (those at new, mo
 cells), and every other net keeps the wires that the sessions repaired on. Up to three rounds
 after the detailed route place antenna diodes, as in the route stage. The core clock trunk keeps
 its drawn wire, and is drawn again only if a round has removed it.
+
+The installed extraction splits a few nets of a routed layout where several wires and a via meet
+at one point, although the layout joins them there (LVS matches them and the routing check finds
+no open). In the routed layouts since release 1.5 these were tie-low nets of spare groups, on
+which one pin or the tie cell's output became a network of its own. The setup session reads its
+extraction for nets whose pins the resistor network does not join, and removes their wires, so
+that the round routes them again. A route of its own can give such a net another shape. These
+reroutes alone do not stop the rounds.
 Each session extracts the layout in an OpenROAD process of its own (``flow/route_extract.tcl``).
 The extraction reorders every wire of the database that it reads, and the detailed router then
 read some reordered wires at the memory pins as diagonal segments and stopped (``DRT-1010``), so

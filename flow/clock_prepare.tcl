@@ -271,9 +271,10 @@ foreach pin $test_pins {
 utl::info FLW 44 "[llength $test_pins] test clock mux inputs fed beside the trunk buffer"
 
 # adc test clock delay
-# The adc tree is much shallower than the core tree, so its test clock passes two delay cells (about
-# 1.2 ns) beside its mux to keep every chain register within 1.2 ns of the mean. The functional
-# clock does not pass them.
+# The adc tree is shallower than the core tree, so its test clock passes one delay cell (about
+# 0.6 ns at the slow corner) beside its mux, which puts the adc registers near the mean shift-mode
+# arrival. Any later, and the hold delay that their scan-mode inputs need lies on the functional
+# ADC setup paths as well. The functional clock does not pass the cell.
 foreach mux $clock_muxes {
   if { ![string match *u_adc_clk_mux.u_mux [$mux getName]] } {
     continue
@@ -281,12 +282,10 @@ foreach mux $clock_muxes {
   set pin [get_pins [$mux getName]/A1]
   set mux_location [list [expr { [lindex [$mux getLocation] 0] / double($dbu) }] \
     [expr { [lindex [$mux getLocation] 1] / double($dbu) }]]
-  for { set stage 0 } { $stage < 2 } { incr stage } {
-    insert_buffer -net [[[$mux findITerm A1] getNet] getName] -load_pins [list $pin] \
-      -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name adc_test_delay -net_name adc_test_clock \
-      -location $mux_location
-  }
-  utl::info FLW 46 "adc test clock through two delay cells at [$mux getName]"
+  insert_buffer -net [[[$mux findITerm A1] getNet] getName] -load_pins [list $pin] \
+    -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name adc_test_delay -net_name adc_test_clock \
+    -location $mux_location
+  utl::info FLW 46 "adc test clock through one delay cell at [$mux getName]"
 }
 
 # legalize the switch gates and the trunk buffer

@@ -40,7 +40,7 @@ Release 1.5 against release 1.4:
   had been left unconnected.
 - The core clock trunk is drawn after global routing on Metal5 and TopMetal1 at double width and
   spacing, and its check measures every layer that the trunk uses. The route ECO counts the clock
-  buffers that it enlarges or adds as changes, and runs up to five rounds until one changes
+  buffers that it enlarges or adds as changes, and runs up to six rounds until one changes
   nothing.
 
 | target | limit | measured | from |
