@@ -1185,12 +1185,13 @@ after the detailed route place antenna diodes, as in the route stage. The core c
 its drawn wire, and is drawn again only if a round has removed it.
 
 The installed extraction splits a few nets of a routed layout where several wires and a via meet
-at one point, although the layout joins them there (LVS matches them and the routing check finds
-no open). In the routed layouts since release 1.5 these were tie-low nets of spare groups, on
-which one pin or the tie cell's output became a network of its own. The setup session reads its
+over a pin, although the layout joins them there (LVS matches them and the routing check finds no
+open). In the routed layouts since release 1.5 these were tie-low nets of spare groups, on which
+one pin or the tie cell's output became a network of its own. The setup session reads its
 extraction for nets whose pins the resistor network does not join, and removes their wires, so
-that the round routes them again. A route of its own can give such a net another shape. These
-reroutes alone do not stop the rounds.
+that the round routes them again. A route from the same pins took the same shape again, so a tie
+cell that drives such a net first moves two sites east (legalized, and fixed again). The moved tie
+cell counts as a changed cell. A plain reroute does not, so it never keeps the rounds going alone.
 Each session extracts the layout in an OpenROAD process of its own (``flow/route_extract.tcl``).
 The extraction reorders every wire of the database that it reads, and the detailed router then
 read some reordered wires at the memory pins as diagonal segments and stopped (``DRT-1010``), so

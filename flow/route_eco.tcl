@@ -139,22 +139,6 @@ proc split_nets { spef } {
   return $found
 }
 
-# The extraction splits a few nets at a point where several wires and a via meet, although the
-# layout joins them, and a route of its own usually gives such a net another shape. They are
-# routed again in every round, and a round that changes nothing else still counts as clean.
-if { $eco_kind == "setup" } {
-  set split [split_nets $spef]
-  foreach name $split {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      error "eco: split net $name not found"
-    }
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::info FLW 81 "eco setup round $eco_round: [llength $split] nets split by the extraction, routed again: $split"
-}
 
 # cell states before the repair
 proc cell_states { block } {
@@ -165,6 +149,41 @@ proc cell_states { block } {
   return $states
 }
 set was [cell_states $block]
+
+# The extraction splits a few nets at a point where several wires and a via meet over a pin,
+# although the layout joins them there. Each such net is routed again, and a tie cell that drives
+# one moves two sites east first, because a route from the same pins takes the same shape. The
+# moved tie cell counts as a changed cell, and a plain reroute does not.
+if { $eco_kind == "setup" } {
+  set split [split_nets $spef]
+  set moved {}
+  foreach name $split {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "eco: split net $name not found"
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr { $x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth] }] $y
+        lappend moved $inst
+      }
+    }
+  }
+  if { [llength $moved] > 0 } {
+    detailed_placement -max_displacement {3000 500}
+    foreach inst $moved {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  utl::info FLW 81 "eco setup round $eco_round: [llength $split] nets split by the extraction, routed again\
+    with [llength $moved] tie cells moved: $split"
+}
 
 # clock buffers over 150 ps at their sinks
 if { $eco_kind == "setup" } {
