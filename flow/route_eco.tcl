@@ -185,7 +185,7 @@ if { $eco_kind == "setup" } {
     with [llength $moved] tie cells moved: $split"
 }
 
-# clock buffers over 150 ps at their sinks
+# clock buffers with slow sinks
 if { $eco_kind == "setup" } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef.$corner
@@ -200,6 +200,24 @@ if { $eco_kind == "setup" } {
         dict set clock_drivers [get_full_name $cell] [get_property $cell ref_name]
         dict lappend slow_sinks [get_full_name $cell] $pin
       }
+    }
+  }
+
+  # A clock buffer whose input edge is over 300 ps delays its whole branch, which the tree builder
+  # balanced on the placement estimate, so its driver is repaired in the same way.
+  foreach pin [get_pins -hierarchical */A] {
+    set cell [get_cells -of_objects $pin]
+    if { ![string match sg13g2_buf_* [get_property $cell ref_name]] } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if { [[sta::sta_to_db_net $net] getSigType] != "CLOCK" || [get_property $pin slew_max] <= 0.3 } {
+      continue
+    }
+    set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    if { [string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
+      dict set clock_drivers [get_full_name $driver_cell] [get_property $driver_cell ref_name]
+      dict lappend slow_sinks [get_full_name $driver_cell] $pin
     }
   }
 
@@ -224,7 +242,7 @@ if { $eco_kind == "setup" } {
     insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
       -buffer_name clock_slew_${eco_round}_$split -net_name clock_slew_net_${eco_round}_$split
   }
-  utl::info FLW 76 "eco setup round $eco_round: [dict size $clock_drivers] clock buffers over 150 ps at their sinks,\
+  utl::info FLW 76 "eco setup round $eco_round: [dict size $clock_drivers] clock buffers over 150 ps at a register or 300 ps at a buffer,\
     [expr { [dict size $clock_drivers] - $split }] made sg13g2_buf_16 and $split given a second buffer for their slow sinks"
 
   # The larger and new buffers are legalized here, because a session that finds nothing else to
