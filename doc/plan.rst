@@ -1220,16 +1220,16 @@ sessions therefore give each gate on the worst path of a missing endpoint whose 
 more than 0.5 ns an ``sg13g2_buf_8`` beside it, and make such a smaller buffer an
 ``sg13g2_buf_8``.
 
-The setup session also makes every clock buffer whose sinks see more than 150 ps at the slow
-corner a ``sg13g2_buf_16`` (seven leaf drivers of the integrator arrays on the release layout of
-closure round three), or gives an ``sg13g2_buf_16`` a second buffer for those sinks. A clock
-buffer's input over 300 ps at the slow corner is treated in the same way, because the slow edge
-delays the whole branch behind it, which the tree builder balanced on the placement estimate. On
-the first trial layout of release 1.6, which lacked this rule, the ``adc_clk`` branch driver that
-feeds the input buffer of ``adc_data[14]`` and ``adc_data[15]`` and a memory block's channel
-buffer drove 558 fF from an ``sg13g2_buf_8`` (0.71 ns at the input buffer), and those two ADC
-input flops were clocked 0.537 ns after the mean of the 17, over the 0.5 ns port skew limit. The
-session also repairs the ``test_mode`` net with its case analysis lifted, since
+The setup session also makes every clock buffer whose sinks see more than 150 ps at the slow corner
+a ``sg13g2_buf_16`` (seven leaf drivers of the integrator arrays on the release layout of closure
+round three), or gives an ``sg13g2_buf_16`` a second buffer for those sinks. A clock buffer's input
+over 300 ps at the slow corner is treated in the same way, because the slow edge delays the whole
+branch behind it, which the tree builder balanced on the placement estimate. On the first trial
+layout of release 1.6, which lacked this rule, the ``adc_clk`` branch driver that feeds the input
+buffer of ``adc_data[14]`` and ``adc_data[15]`` and a memory block's channel buffer drove 558 fF
+from an ``sg13g2_buf_8`` (0.71 ns at the input buffer), and those two ADC input flops were clocked
+0.537 ns after the mean of the ``adc_clk`` tree, over the 0.5 ns port skew limit. The session also
+repairs the ``test_mode`` net with its case analysis lifted, since
 the net is constant in both modes and the repair otherwise passes over it. In the shift mode a
 chain hop within one leaf has 0.15 to 0.2 ns of hold at the fast corner, so the earlier margin of
 0.2 ns buffered 5,588 such hops. The paths that miss are those across tree branches and from the
