@@ -338,7 +338,7 @@ before the unit is sent. The read of the last unit waits at byte 28 of the unit 
 least two units, so that read comes more than 500 ns after the line-ready event, and the packet
 pauses only when the sample stream pauses inside the last unit. Each line flips both toggles once
 and in turn, so the framer takes the last word as written when the two synchronized toggles are
-equal or when a later line is already waiting.
+equal, or once the framer has seen the line-ready event of a later line.
 
 The link domain counts drained units in a 12-bit count that steps by one when a unit's registers
 load and is reset only by reset, never at a line end. It reaches the core as a Gray code through one

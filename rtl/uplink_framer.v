@@ -157,9 +157,9 @@ module uplink_framer #(
   // The line-ready event comes with the first word of the last unit, and the other seven follow
   // only as fast as the samples arrive. The read of the last unit therefore waits, with ul_valid
   // low, until the last word is written. Each line flips both toggles once and in turn, so they
-  // differ only while the newest ready line still lacks its last word; a line waiting behind the
-  // packet means the packet's own line is complete.
-  wire last_written = (written_seen == ready_seen) | line_waiting;
+  // differ only while the newest ready line still lacks its last word. A later line's ready event,
+  // in the cycle it is taken (ready_take) or while it waits, means the packet's own line is complete.
+  wire last_written = (written_seen == ready_seen) | ready_take | line_waiting;
   wire last_wait = (state == STATE_PAYLOAD) & (byte_count == 5'd28) & next_last & ~last_written;
   wire [31:0] crc_next = crc32_byte(crc, ul_data);
 
