@@ -33,6 +33,11 @@ module nerine_tb;
   // nibble of its start, brings element 0 of frame 32 to the comb in the middle of the comb clear
   localparam int CLEAR_STREAM_LEAD = 283;
 
+  // a stream started this many core cycles before the end of a BIST run, counted the same way,
+  // has lane 0's decimation of frame 32 leave the comb about 100 cycles after the comb clear, so
+  // the comb settles about 130 cycles before the 96 frames of the settling are over
+  localparam int SETTLED_STREAM_LEAD = 160;
+
   // an arm sent this many core cycles after the adc word of slot 0 of a frame reaches the core
   // about 24 cycles after the next frame starts
   localparam int SETTLE_ARM_CYCLES = 21;
@@ -448,6 +453,7 @@ module nerine_tb;
   int rx_fill = 0;
   int rx_length = 0;
   longint rx_first_cycle = 0;
+  int rx_paused = 0;
   bit checks_on = 1'b0;
   int packets = 0;
   int line_packets_started = 0;
@@ -455,6 +461,7 @@ module nerine_tb;
   int pkt_start [$];
   int pkt_length [$];
   longint pkt_cycle [$];
+  int pkt_pause [$];
   int line_pkts [$];
   int status_pkts [$];
   int lines_used = 0;
@@ -504,6 +511,8 @@ module nerine_tb;
     pkt_start.push_back(start);
     pkt_length.push_back(length);
     pkt_cycle.push_back(rx_first_cycle);
+    pkt_pause.push_back(rx_paused);
+    rx_paused = 0;
     if (rx_data[start + 1] == TYPE_LINE) line_pkts.push_back(packets);
     else status_pkts.push_back(packets);
     packets = packets + 1;
@@ -527,6 +536,7 @@ module nerine_tb;
       rx_fill = rx_fill - rx_length;
       rx_length = 0;
       rx_held = 0;
+      rx_paused = 0;
       rx_ended = 1'b0;
     end else if (ul_valid) begin
       if (rx_ended) fail($sformatf("ul_valid stays high after packet %0d of %0d bytes", packets - 1, rx_size));
@@ -550,6 +560,7 @@ module nerine_tb;
       if (ul_data != 8'h00) fail($sformatf("ul_data is %02h while ul_valid is low", ul_data));
       if (rx_hold_point()) begin
         rx_held = rx_held + 1;
+        rx_paused = rx_paused + 1;
         if (rx_held > UL_HOLD_CYCLES)
           fail($sformatf("uplink packet %0d held with ul_valid low for over %0d cycles after %0d of %0d bytes",
                          packets, UL_HOLD_CYCLES, rx_length, rx_size));
@@ -1379,10 +1390,68 @@ module nerine_tb;
     status_is(8'd3, 8'h00, "status after the adc stops");
     no_line_pending("adc stops");
     $display("arming: adc clock stopped for 4 to 8 us in the last unit of three lines, every word sent as decimated");
+
+    // a line whose last unit is long written must not pause when the ready event of the next line
+    // is taken in the cycle that decides the pause. The next line is shorter, so that its last unit
+    // does not overwrite the one still to be read. The link clock stops a few bytes before the
+    // decision and the adc clock after element 1 of the next line's last unit, so the event waits at
+    // the link domain while its last word is unwritten. The restart takes the event on the third
+    // link edge, which meets the decision after a stop 4 bytes ahead, and the stops a byte to either
+    // side cover a shift in the receiver's count
+    fresh_reset();
+    wait_core(200);
+    send_case_regs("workload");
+    arm(2);
+    arm(1);
+    wait_link(40);
+    start_stream(ADC_NOISE, 32'h01234567);
+    number = 0;
+    first_point = 0;
+    for (int lead = 3; lead <= 5; lead++) begin
+      int base = line_packets_started;
+      int long_index;
+      longint next_word = 10 * (32 * (first_point + 2) + 8 * (LANES - 1)) + 3;
+
+      // stop both clocks
+      wait_line_start(base + 1, 8000, $sformatf("line %0d", number));
+      if (lead < 5) arm(2);
+      while (rx_length < 16 + 2 * POINT_BYTES - UNIT_BYTES - 8 - lead) @(posedge dl_clk);
+      link_run = 1'b0;
+      if (stream_word > next_word)
+        fail($sformatf("line %0d came to its last read only after the last unit of line %0d began", number, number + 1));
+      while (stream_word < next_word + 1) @(posedge adc_clk);
+      adc_run = 1'b0;
+      wait_core(60);
+
+      // restart, the adc clock once the next packet waits
+      link_run = 1'b1;
+      while (line_packets_started < base + 2 || !rx_hold_point()) @(posedge dl_clk);
+      wait_link(8);
+      adc_run = 1'b1;
+      if (lead < 5) arm(1);
+
+      wait_line(long_index, 5000, $sformatf("line %0d", number));
+      if (pkt_pause[long_index] != 0)
+        fail($sformatf("line %0d paused %0d link cycle(s) with its last unit written, link clock stopped %0d bytes ahead",
+                       number, pkt_pause[long_index], lead));
+      check_table_line(long_index, number, 2, first_point, 8'h00,
+                       $sformatf("line %0d, link clock stopped %0d bytes before the pause decision", number, lead));
+      wait_line(index, 5000, $sformatf("line %0d", number + 1));
+      if (pkt_pause[index] == 0)
+        fail($sformatf("line %0d did not pause although the adc clock stopped in its last unit", number + 1));
+      check_table_line(index, number + 1, 1, first_point + 2, 8'h00,
+                       $sformatf("line %0d, adc clock stopped after element 1 of its last unit", number + 1));
+      number += 2;
+      first_point += 3;
+    end
+    status_is(8'(number - 1), 8'h00, "status after the ready events at the pause decision");
+    no_line_pending("ready events at the pause decision");
+    $display("arming: lines of 2 points stopped 3 to 5 bytes before the pause decision as the next line became ready, none paused");
   endtask
 
   task automatic test_bist();
     int index;
+    int first_point;
     longint started;
     longint frame_cycle;
     longint arm_edge;
@@ -1474,6 +1543,26 @@ module nerine_tb;
       end
     join
     check_settling_arm("while frame 128 is in the comb");
+
+    // arm near the end of a settling in which the comb settled early. The arm reaches the core
+    // about 30 cycles before the 96 frames after the clear are over, and would be accepted by a
+    // settling counted from the clear request instead
+    fresh_reset();
+    wait_core(200);
+    send_case_regs("workload");
+    started = core_cycles + 40;
+    write_reg_at_cycle(started, REG_CONTROL, CMD_BIST_START);
+    while (core_cycles < started + BIST_CYCLES - SETTLED_STREAM_LEAD) @(posedge core_clk);
+    start_stream(ADC_NOISE, 32'h01234567);
+    write_reg(REG_LINE_LENGTH, 32'd0);
+    write_reg_at_cycle(started + SETTLE_CYCLES - 25, REG_CONTROL, CMD_ARM);
+    status_is(8'd0, FLAG_BIST_DONE | FLAG_ARM_REFUSED, "status after an arm late in a settling with the comb settled");
+    wait_core(200);
+    command(CMD_STATUS_CLEAR);
+    arm_between_decimations(1, first_point);
+    wait_line(index, 5000, "line 0 after a settling with the comb settled");
+    check_table_line(index, 0, 1, first_point, FLAG_BIST_DONE, "line 0 after a settling with the comb settled");
+    no_line_pending("settling with the comb settled");
   endtask
 
   // BIST run whose comb clear drops lane 0's decimation in frame 32. The adc clock stops after

@@ -7,19 +7,24 @@ export FORMAL_WORK=$work
 mkdir -p "$work"
 cd "$(dirname "$0")"
 
-# the surviving mutants, and a control of each whose register leaves reset as 1
 derive() {
-  python3 mutate.py "../../rtl/$1.v" "$1" "$2" "$work/$1_$3.v" "${@:4}" && return
-  echo "formal: FAIL, the $3 of $1 could not be derived from the rtl"
+  python3 mutate.py "../../rtl/$2.v" "$2" "$3" "$work/$1_$4.v" "${@:5}" && return
+  echo "formal: FAIL, the $4 of $1 could not be derived from the rtl"
   exit 1
 }
-derive mixer product_valid mutant
-derive mixer product_valid control --reset-value "1'b1"
-derive uplink_framer read_done mutant
-derive uplink_framer read_done control --reset-value "1'b1"
+
+# the surviving reset mutants, and a control of each whose register leaves reset as 1
+derive mixer mixer product_valid mutant
+derive mixer mixer product_valid control --reset-value "1'b1"
+derive uplink_framer uplink_framer read_done mutant
+derive uplink_framer uplink_framer read_done control --reset-value "1'b1"
+
+# last_line_sent loaded in every idle cycle, and a control whose last_line_sent leaves reset as 1
+derive last_line_sent uplink_framer last_line_sent mutant --condition line_start --stuck-at 1
+derive last_line_sent uplink_framer last_line_sent control --reset-value "8'd1"
 
 failed=0
-for design in mixer uplink_framer; do
+for design in mixer uplink_framer last_line_sent; do
   for task in prove control; do
     run=$work/${design}_$task
     start=$EPOCHREALTIME
@@ -29,9 +34,9 @@ for design in mixer uplink_framer; do
 
     if [ "$task" = prove ]; then
       if [ "$status" = PASS ]; then
-        echo "$design reset proof: PASS in $seconds s"
+        echo "$design proof: PASS in $seconds s"
       else
-        echo "$design reset proof: FAIL, sby status ${status:-missing} after $seconds s (see $run.log)"
+        echo "$design proof: FAIL, sby status ${status:-missing} after $seconds s (see $run.log)"
         failed=1
       fi
       continue
