@@ -1228,7 +1228,12 @@ branch behind it, which the tree builder balanced on the placement estimate. On 
 layout of release 1.6, which lacked this rule, the ``adc_clk`` branch driver that feeds the input
 buffer of ``adc_data[14]`` and ``adc_data[15]`` and a memory block's channel buffer drove 558 fF
 from an ``sg13g2_buf_8`` (0.71 ns at the input buffer), and those two ADC input flops were clocked
-0.537 ns after the mean of the ``adc_clk`` tree, over the 0.5 ns port skew limit. The session also
+0.537 ns after the mean of the ``adc_clk`` tree, over the 0.5 ns port skew limit. Where every slow
+sink of an ``sg13g2_buf_16`` is a buffer input, its wire is what is slow, so the second buffer goes
+halfway between the driver and the sinks. Placed on the sink, it left a 1.1 mm wire from the
+driver of lane 1's gated integrator clock as it was, and on a trial layout each of the six rounds
+added one more ``sg13g2_buf_16`` in front of the last, until that branch was 1.2 ns late in shift
+mode and an integrator stage missed setup by 0.152 ns. The session also
 repairs the ``test_mode`` net with its case analysis lifted, since
 the net is constant in both modes and the repair otherwise passes over it. In the shift mode a
 chain hop within one leaf has 0.15 to 0.2 ns of hold at the fast corner, so the earlier margin of

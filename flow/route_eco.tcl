@@ -192,6 +192,7 @@ if { $eco_kind == "setup" } {
   }
   set clock_drivers [dict create]
   set slow_sinks [dict create]
+  set buffer_sinks [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     if { [get_property $pin slew_max] > 0.15 } {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -218,11 +219,15 @@ if { $eco_kind == "setup" } {
     if { [string match sg13g2_buf_* [get_property $driver_cell ref_name]] } {
       dict set clock_drivers [get_full_name $driver_cell] [get_property $driver_cell ref_name]
       dict lappend slow_sinks [get_full_name $driver_cell] $pin
+      dict lappend buffer_sinks [get_full_name $driver_cell] $pin
     }
   }
 
   # A buffer that is already the largest gets a second one at the centroid of its slow sinks,
-  # which takes them over, since their wire is what is slow.
+  # which takes them over, since their wire is what is slow. Where every slow sink is a buffer
+  # input, the wire from the driver is what is slow, so the second buffer goes halfway along it.
+  # At the centroid it would sit on the sink, leave the wire as it was and be split again in the
+  # next round, one more buffer in the branch each time.
   set split 0
   dict for {name master} $clock_drivers {
     if { $master != "sg13g2_buf_16" } {
@@ -236,6 +241,11 @@ if { $eco_kind == "setup" } {
       lassign [sta::pin_location $pin] pin_x pin_y
       set x [expr { $x + 1e6 * $pin_x / [llength $pins] }]
       set y [expr { $y + 1e6 * $pin_y / [llength $pins] }]
+    }
+    if { [dict exists $buffer_sinks $name] && [llength [dict get $buffer_sinks $name]] == [llength $pins] } {
+      lassign [sta::pin_location [get_pins $name/X]] driver_x driver_y
+      set x [expr { ($x + 1e6 * $driver_x) / 2.0 }]
+      set y [expr { ($y + 1e6 * $driver_y) / 2.0 }]
     }
     incr split
     set net [get_nets -of_objects [get_pins $name/X]]
