@@ -449,6 +449,34 @@ judged. Area is standard-cell area.
      - 0
      - 0.967 (final)
      - Release run of release 1.5
+   * - release 1.6, first trial (commit ``4cd7dcb``, ``f53a25c`` from the route ECO on), ``make
+       signoff`` on a clean checkout
+     - sign-off run on the filled stream (SIGNOFF FAIL: slack on stale pending rows, clocks)
+     - +0.232 (sign-off, func, slow)
+     - 0
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0
+     - 0.967 (final)
+     - Trial runs of release 1.6
+   * - release 1.6, second trial (commit ``651f107``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream (SIGNOFF OPEN, ``tool:`` row only)
+     - +0.198 (sign-off, func, slow)
+     - 0
+     - +0.026 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 0.968 (final)
+     - Trial runs of release 1.6
+   * - release 1.6, third trial (commit ``ac3523a``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream (SIGNOFF FAIL: slack, clocks, electrical)
+     - -0.152 (sign-off, func, slow)
+     - -0.152
+     - -0.028 (sign-off, func and shift, fast)
+     - 0
+     - 0
+     - 0.972 (final)
+     - Trial runs of release 1.6
 
 RTL freeze
 ----------
@@ -460,8 +488,10 @@ outputs leave through a fixed delay (commit ``3192e78``), and each line memory t
 enable from its own one-hot bit (commit ``74a6fe3``). Release 1.5 adds the downlink error count
 of release 1.4 (commit ``6f0baff``) and three mends of faults found against the specification
 (commits ``0c35136`` and ``93fd0db``), each with a bench case that fails before it. Bench,
-coverage and the mutant bars were met again after the last of them.
+coverage and the mutant bars were met again after the last of them. The sources of release 1.6
+add a fourth such mend in the uplink framer (commit ``ac3523a``, its bench case in ``45cd1eb``).
 
 ``make ci`` passed on clean checkouts of commits ``de15eb6``, ``1aeb3d0``, ``cb28ae7``,
 ``e969e29`` and ``c1aba2c``, the commit of release 1.2 (7 passed, 0 failed, 14 to 15 minutes
-each), and on ``c909f62``, the commit of release 1.5 (7 passed, 0 failed, 17 minutes).
+each), and on ``c909f62``, the commit of release 1.5 (7 passed, 0 failed, 17 minutes), and on
+``977e444`` and ``ac3523a`` (7 passed, 0 failed, 18 and 24 minutes).

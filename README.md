@@ -15,74 +15,80 @@ The final layout of release 1.5, 2864 x 2780 um, with the analog block in the no
 
 ## Status
 
-Release 1.5 is the hand-off. Its layout is built from the sources of commit `c909f62` by `make
-signoff` on a clean checkout (run record "Release run of release 1.5", 155 minutes), and the
-figures below come from that run. It is not signed off. The command ended `SIGNOFF FAIL` with 26
-checks passed, parasitics and slack failed, and routing open under its `tool:` row. The failed
-items are now listed in `signoff/pending`: the extraction splits four spare tie-low nets that LVS
-matches (a `tool:` row), and shift-mode hold at the ADC data inputs misses by 0.095 ns at the fast
-corner (a miss). All nine project scripts passed, the clock trunk check among them (their summary counts the
-sign-off command as a tenth step). Later commits change only documents and pending rows.
+Release 1.5 (commit `c909f62`, run record "Release run of release 1.5") is the last hand-off, and
+the integration notes, power-integrity results and layout checks describe it. It is not signed
+off. Release 1.6 is a new layout of the current sources, which it is to carry without an ECO. No
+`make signoff` of those sources has yet passed, so the die is not signed off. The figures below
+come from the latest release run of the sources, `make signoff` on a clean checkout of commit
+`ac3523a` (run record "Trial runs of release 1.6", 190 minutes), which ended:
 
-Release 1.5 against release 1.4:
+    SIGNOFF FAIL nerine (not signed off): 25 passed; failed: slack, clocks, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-- The sources carry release 1.4's downlink error count (every packet that ends without a whole,
-  good CRC is counted), so the layout is built from them and needs no ECO. The scripts, patches
-  and sign-off configuration of release 1.4's metal-only ECO stay in `eco/`, outside the build
-  and CI; they run at commit `334fcba`.
-- A line's last unit is read only after its eighth word is written, so an ADC pause inside it no
-  longer sends stale words (the packet pauses with `ul_valid` low). The settling after BIST lasts
-  96 frames and until every lane's third decimation since the clear has left the comb. A
-  `STATUS_CLEAR` in a refused write no longer drops the refusal flag for a cycle. The bench has a
-  case for each, which fails on the sources before the mend.
-- The floorplan check counts unconstrained endpoints from the timer's pin list and looks for
-  registers without a clock in both modes. Spare flip-flops have their clock pins tied low, which
-  had been left unconnected.
-- The core clock trunk is drawn after global routing on Metal5 and TopMetal1 at double width and
-  spacing, and its check measures every layer that the trunk uses. The route ECO counts the clock
-  buffers that it enlarges or adds as changes, and runs up to six rounds until one changes
-  nothing.
+Every miss of that run is in `signoff/pending` and in the table. All lie in one branch of the
+clock tree, where the route ECO had put five buffers in a row on the end of a 1.1 mm wire. The ECO
+now puts such a buffer halfway along the wire (commit `fe91308`), and no release run of that
+commit has finished yet. All nine project scripts of that run passed (their summary counts the
+sign-off command as a tenth step). The run before it, at commit `651f107` without the framer mend
+below, ended `SIGNOFF OPEN` with only the `tool:` row of the routing check open and every project
+script passed.
 
-| target | limit | measured | from |
+The current sources against release 1.5:
+
+- The uplink framer takes a packet's own last unit as written also in the cycle in which it takes
+  a later line's ready event, so a complete line no longer pauses for one link cycle when the next
+  line becomes ready at its last unit's read. The bench has a case that fails on the sources
+  before the mend, at `LANES` 2 and 4. A second new case refuses an arm late in a settling whose
+  comb settled early, which the mutant run's `clear_seen` control mutant had survived.
+- In shift mode the ADC input flops take the core clock through one delay cell instead of two, so
+  they are clocked near the mean shift-mode arrival and their hold delay stays off the functional
+  ADC setup paths (release 1.5 missed shift-mode hold at `adc_data[15]` by 0.095 ns).
+- The route ECO routes again the nets that the extraction splits, moving a tie cell that drives one
+  (release 1.5 had four such spare tie-low nets), enlarges or splits the driver of a clock buffer
+  whose input edge is over 300 ps at the slow corner, and runs up to six rounds.
+- The scripts, patches and sign-off configuration of release 1.4's metal-only ECO stay in `eco/`,
+  outside the build and CI. They run at commit `334fcba`.
+
+| target | limit | measured (release run of `ac3523a`) | from |
 |---|---|---|---|
 | line point rate (`bench_line_point_cycles`) | 320 core cycles at most | 320 | sign-off goals |
 | bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars 85% and 70% | 17 of 17 (12 runs), 99.6% and 99.6%, 96.7% and 90% | sign-off bench, coverage, mutants |
-| gate-level bench on the synthesized and final netlists | all runs pass | 24 of 24, the new last-unit, settling and refusal cases included | sign-off gatesim |
+| gate-level bench on the synthesized and final netlists | all runs pass | 24 of 24 | sign-off gatesim |
 | equivalence | final netlist equal to the synthesis and to the RTL | proved | sign-off equiv, rtl |
 | die outline | 8,000,000 um2 at most | 2864 x 2780 um, 7,961,920 um2 | sign-off goals |
-| utilization of the free area, final layout | 52% +- 1 | 52.6% (0.967 mm2 of cells in 1.840 mm2) | floorplan check |
-| spare cells | about 1% of the cell area, every logic region, every register within 350 um | 833 cells in 49 groups, 0.98%, 34 regions, farthest register 195 um | spare table script |
-| setup after routing, every mode and corner | no negative slack | +0.183 ns worst (func, slow, `adc_frame`) | sign-off slack |
-| hold, both modes | no negative slack | **miss**: -0.095 ns (shift, fast) and -0.039 ns (shift, typical) at `adc_data[15]`, 2 endpoints; func +0.088 ns | sign-off slack |
-| recovery, removal | no negative slack | +1.338 and +0.309 ns worst | sign-off slack |
-| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | setup 1.28 ns, hold 0.56 ns worst | sign-off slack |
-| slew, capacitance, fanout | Liberty limits | no pin over at any corner in either mode | sign-off electrical |
-| clock slew at typical, port skew | 150 ps, 0.5 ns func, 1.2 ns shift | 94.4 ps, 0.43 ns func (`adc_clk`, slow), 0.79 ns shift (slow) | sign-off clocks |
+| utilization of the free area, final layout | 52% +- 1 | 52.8% (0.972 mm2 of cells in 1.840 mm2) | floorplan check |
+| spare cells | about 1% of the cell area, every logic region, every register within 350 um | 833 cells in 49 groups, 0.98%, 34 regions, farthest register 202 um | spare table script |
+| setup after routing, every mode and corner | no negative slack | **miss**: -0.152 ns (func, slow, `u_cic_integrator.stage3_q[255]` of lane 1), 1 endpoint | sign-off slack |
+| hold, both modes | no negative slack | **miss**: -0.028 ns (func and shift, fast, `u_cic_integrator.stage2_q[225]` of lane 1), 3 endpoints | sign-off slack |
+| recovery, removal | no negative slack | +1.874 and +0.241 ns worst | sign-off slack |
+| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | setup 1.14 ns, hold 0.59 ns worst | sign-off slack |
+| slew, capacitance, fanout | Liberty limits | **miss**: `hold9801/X` drives 322.8 fF against 300 fF at slow; no slew or fanout over | sign-off electrical |
+| clock slew at typical, port skew | 150 ps, 0.5 ns func, 1.2 ns shift | 92.9 ps, 0.27 ns func (`link_clk`, slow), **miss**: 1.2007 ns shift (slow) | sign-off clocks |
 | crossings | synchronized as specified | pass | sign-off crossings |
-| parasitics | every loaded net annotated | **open** (`tool:`): 4 of 56,408 spare tie-low nets split by the extraction, LVS matches them | sign-off parasitics |
+| parasitics | every loaded net annotated | pass | sign-off parasitics |
 | antennas | none | pass | sign-off antenna |
-| LVS | clean | pass, 147,656 instances and 57,674 nets | sign-off LVS |
+| LVS | clean | pass, 147,952 instances and 57,940 nets | sign-off LVS |
 | DRC with the main, extra and density rules | clean | pass | sign-off DRC |
 | static IR drop at the workload's power | 1.6% per rail | 0.33% VDD, 0.26% VSS | sign-off IR |
-| power on the peak workload (line window) | reported | 73.50 mW (clock 24.32 mW, pads 5.83 mW) | sign-off power |
-| timing exceptions | a written reason each, a proof for a false path inside one clock | 15, covering 3,372 of 53,896 endpoints; the scan-enable proof passes | sign-off exceptions, scan flush |
+| power on the peak workload (line window) | reported | 73.84 mW (clock 24.31 mW, pads 5.84 mW) | sign-off power |
+| timing exceptions | a written reason each, a proof for a false path inside one clock | 15, covering 3,392 of 53,906 endpoints; the scan-enable proof passes | sign-off exceptions, scan flush |
 | signal layers | Metal1 to Metal5, the clock trunk also on TopMetal1 | none above Metal5 but the trunk's 36.5 um of TopMetal1 | `scripts/check_signal_layers.tcl` |
 | core clock trunk | double width and spacing, on Metal5 or TopMetal1 | 279.2 um, 242.7 on Metal5 and 36.5 on TopMetal1 (100%), 0.40 um wide on Metal5 and 3.28 um on TopMetal1, nearest shape 1.5 um | `scripts/check_clock_trunk.tcl` |
 | memory BIST on the final netlist | passes, and finds a fault | March C- passes on both ports of 8 line memories and on 2 comb memories, stuck read bit in `u_line_mem5` port B found | `scripts/bist_netlist.sh` |
 | scan shift with the test-mode reset, four-state reset, TopMetal2 spacing | pass | pass (8 chains of 908 and 909 bits, 7,269 flops back at their reset values; reset x-check; 0 of 106 TopMetal2 gaps over 50 um) | project scripts |
-| supply EM at the workload's power | 40% of the DC limit | 20.7% worst wire (VSS Metal1), 3.6% worst via (VDD TopVia2) | `scripts/em_check.py` |
-| surviving reset mutants unobservable | proof | both proven, controls fail | `make prove` |
-| hand-off views read back | every view read by a tool | not made for release 1.5 | `scripts/views.sh` |
+| supply EM at the workload's power | 40% of the DC limit | 19.1% worst wire (VSS Metal1), 3.6% worst via (VDD TopVia2) | `scripts/em_check.py` |
+| surviving mutants unobservable | proof | three proven (`product_valid`, `read_done`, `last_line_sent`), controls fail | `make prove` |
+| hand-off views read back | every view read by a tool | not made from this run | `scripts/views.sh` |
+
+The bench cases of the framer mend and of the settling came after that run's checkout. With them,
+the sign-off gate-level bench on that run's synthesized and final netlists passed 24 of 24 runs.
 
 ## Open items
 
-- Shift-mode hold at the ADC data inputs: -0.095 ns at the fast corner at `adc_data[15]` to `u_adc_capture.pad_data[15]` (2 endpoints), a listed miss. In shift mode these flops take the core clock through the ADC test clock's two delay cells, so their inputs need about 1.7 ns of hold delay at the fast corner, while the same inputs carry the functional mode's tightest setup paths (+0.183 ns at `adc_frame`). The route ECO's fifth and last round changed cells that no later round timed.
-- Parasitics: a `tool:` row. The extraction leaves one pin of each of four spare tie-low nets as an island, although LVS matches the nets and the routing check finds no open.
+- Timing and skew in lane 1's integrator clock branch: setup -0.152 ns, hold -0.028 ns, shift-mode port skew 1.2007 ns against 1.2 ns, and 322.8 fF on a hold buffer that the last ECO round added, all listed misses from the run of `ac3523a`. The route ECO split the driver of that branch's 1.1 mm wire in each round from the second to the sixth, placing each new `sg13g2_buf_16` on the wire's end, so the wire stayed as slow and the branch grew one buffer a round. The fix (`fe91308`) waits for a release run.
 - Top-layer check: a `tool:` row, since every port is a bond pad on TopMetal2 (42 nets), and the core clock trunk's TopMetal1, which its target allows, makes a 43rd net. `scripts/check_signal_layers.tcl` stands in.
-- Power integrity of release 1.5: the workload activity was not simulated on this layout, so the drop maps, EM tables and per-run power of the power-integrity document are still those of release 1.3. The sign-off power, IR and the project's EM check of this run are in the table.
-- Hand-off views of release 1.5 were not made (`make views`).
-- Surviving mutant: the mixer's `product_valid` left unreset survives the mutant run. `make prove` shows it changes no output of the mixer when the reset spans a clock edge, and the scan flush on the final netlist checks that every flop is at its reset value after the test-mode reset.
-- Spare pin access: release 1.4's ECO screen counted 189 of 1,764 spare gate pins as unreachable on release 1.3 (every `xor2` output among them). It has not been run on release 1.5's spares.
+- Integration notes, power-integrity results and layout checks describe release 1.5, and the hand-off views were made for neither release 1.5 nor the run of `ac3523a`.
+- Surviving mutants: the mixer's `product_valid` left unreset and the framer's `last_line_sent` loaded in every idle cycle survive the mutant run. `make prove` shows that neither changes an output of its module, and the scan flush on the final netlist checks that every flop is at its reset value after the test-mode reset.
+- Spare pin access: release 1.4's ECO screen counted 189 of 1,764 spare gate pins as unreachable on release 1.3 (every `xor2` output among them). It has not been run on later spares.
 
 ## Build and check
 
@@ -99,7 +105,7 @@ ci` is the test command. Generated files go to `build/`, and no kit file is copi
 | `make signoff` | the release run: the flow to the filled stream, `signoff run signoff/nerine.toml --record` and the project's scripts |
 | `make views` | the hand-off views (stream with seal ring and fill, LEF, Liberty and SPEF per corner, netlist, SDC per mode), each read back by a tool |
 | `make check-floorplan` | floorplan, scan, supply and constraint checks on the placed design (utilization at 1.10 times the placed cell area, 52% +- 3; `make signoff` holds the final layout to 52% +- 1) |
-| `make lint`, `make prove` | Verilator lint with the kit's models, and the proofs of the surviving reset mutants |
+| `make lint`, `make prove` | Verilator lint with the kit's models, and the proofs that three surviving mutants change no output |
 | `make bist-netlist` | March C- on every memory port of the final netlist, and a stuck read bit that it must find |
 | `make activity`, `make power-integrity` | the workload's activity, and power, drop maps and EM tables from the sign-off run |
 | `make spare-table` | the spare cells of the final layout, checked, as a table for the integration notes |
@@ -112,7 +118,7 @@ ci` is the test command. Generated files go to `build/`, and no kit file is copi
 |---|---|
 | `rtl/`, `constraints/` | one module per file (`nerine` the top with its pads, `nerine_core` the logic), and the SDC of the `func` and `shift` modes |
 | `tb/`, `model/` | the self-checking testbench, the analog corner's model, the bit-exact reference model and the case generator |
-| `tests/` | generated cases in `cases/`, reset-mutant proofs in `formal/` |
+| `tests/` | generated cases in `cases/`, proofs of surviving mutants in `formal/` |
 | `flow/`, `scripts/` | the flow on OpenROAD-flow-scripts, the project's own checks, CI, sign-off, views and reports |
 | `signoff/`, `views/` | the sign-off configuration with its limits and pending list, and the analog corner's LEF and Liberty |
 | `eco/` | release 1.4's metal-only ECO (patches, scripts and sign-off configuration), run at commit `334fcba` and kept for the next metal change |
