@@ -101,12 +101,12 @@ buffer whose input edge is over 300 ps at slow. In the second trial the same por
 Buffer chain in the third trial
 -------------------------------
 
-In the third trial ``wire7574``, an ``sg13g2_buf_16`` at (1328.6, 1451.5) um, drove the root of
-the tree of lane 1's gated integrator clock (``gclk1``) at (1853.3, 1984.5) um, about 1.1 mm away,
-and the root's input edge was over 300 ps. The clock step split the
-driver and put the new ``sg13g2_buf_16`` at the centroid of its slow sinks, which for one buffer
-input is the sink itself. The wire stayed as slow, so the next round found the new buffer's input
-over 300 ps and split again. Each round from the second to the sixth added one buffer::
+In the third trial ``wire7574``, an ``sg13g2_buf_16`` at (1328.6, 1451.5) um, drove the root of the
+tree of lane 1's gated integrator clock (``gclk1``) at (1853.3, 1984.5) um, about 1.1 mm away, and
+the root's input edge was over 300 ps. The clock step split the driver and put the new
+``sg13g2_buf_16`` at the centroid of its slow sinks, which for one buffer input is the sink itself.
+The wire stayed as slow, so the next round found the new buffer's input over 300 ps and split again.
+Each round from the second to the sixth added one buffer::
 
     [INFO FLW-0076] eco setup round 6: 1 clock buffers over 150 ps at a register or 300 ps at a buffer, 0 made sg13g2_buf_16 and 1 given a second buffer for their slow sinks
 
@@ -121,7 +121,20 @@ shift session, the last to run, changed 61 cells that no later round timed. Sign
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold9801/X 322.8 fF (at most 300)
 
 Where every slow sink of a driver is a buffer input, the second buffer now goes halfway between the
-driver and those sinks, which halves the wire on either side (``fe91308``). ECOTEST
+driver and those sinks, which halves the wire on either side (``fe91308``).
+
+To see the fix work before a release run, the ECO rounds were run again with it on the third
+trial's routed database from before the ECO, in that trial's build and with the same thread count.
+Round 1 gave two drivers a second buffer as before, rounds 2 and 3 gave two and one more, and round
+4 found no clock buffer to repair. Round 5 changed nothing and ended the ECO::
+
+    [INFO FLW-0070] eco setup round 5 on the extracted wires: setup 0.304 tns 0.000 slew 0 capacitance 0
+    [INFO FLW-0070] eco shift round 5 on the extracted wires: hold 0.071 hold_tns 0.000 clock_spread 0
+    [INFO FLW-0070] eco hold round 5 on the extracted wires: hold 0.071 hold_tns 0.000
+
+These are the ECO's own figures on its extraction. That database was not taken through the final
+stage or signed off, and the release run of ``fe91308`` that builds the same rounds from a clean
+checkout had not finished when this record was written.
 
 Figures
 -------

@@ -84,7 +84,7 @@ the sign-off gate-level bench on that run's synthesized and final netlists passe
 
 ## Open items
 
-- Timing and skew in lane 1's integrator clock branch: setup -0.152 ns, hold -0.028 ns, shift-mode port skew 1.2007 ns against 1.2 ns, and 322.8 fF on a hold buffer that the last ECO round added, all listed misses from the run of `ac3523a`. The route ECO split the driver of that branch's 1.1 mm wire in each round from the second to the sixth, placing each new `sg13g2_buf_16` on the wire's end, so the wire stayed as slow and the branch grew one buffer a round. The fix (`fe91308`) waits for a release run.
+- Timing and skew in lane 1's integrator clock branch: setup -0.152 ns, hold -0.028 ns, shift-mode port skew 1.2007 ns against 1.2 ns, and 322.8 fF on a hold buffer that the last ECO round added, all listed misses from the run of `ac3523a`. The route ECO split the driver of that branch's 1.1 mm wire in each round from the second to the sixth, placing each new `sg13g2_buf_16` on the wire's end, so the wire stayed as slow and the branch grew one buffer a round. With the fix (`fe91308`), the ECO rounds run again on that run's routed database stopped at the fifth, which changed nothing, at +0.304 ns setup and +0.071 ns hold on the ECO's own extraction. That database was not signed off, and the release run of `fe91308` has not finished.
 - Top-layer check: a `tool:` row, since every port is a bond pad on TopMetal2 (42 nets), and the core clock trunk's TopMetal1, which its target allows, makes a 43rd net. `scripts/check_signal_layers.tcl` stands in.
 - Integration notes, power-integrity results and layout checks describe release 1.5, and the hand-off views were made for neither release 1.5 nor the run of `ac3523a`.
 - Surviving mutants: the mixer's `product_valid` left unreset and the framer's `last_line_sent` loaded in every idle cycle survive the mutant run. `make prove` shows that neither changes an output of its module, and the scan flush on the final netlist checks that every flop is at its reset value after the test-mode reset.
