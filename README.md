@@ -44,7 +44,8 @@ The current sources against release 1.5:
   ADC setup paths (release 1.5 missed shift-mode hold at `adc_data[15]` by 0.095 ns).
 - The route ECO routes again the nets that the extraction splits, moving a tie cell that drives one
   (release 1.5 had four such spare tie-low nets), enlarges or splits the driver of a clock buffer
-  whose input edge is over 300 ps at the slow corner, and runs up to six rounds.
+  whose input edge is over 300 ps at the slow corner (halfway along the wire where every slow sink
+  is a buffer input), and runs up to six rounds.
 - The scripts, patches and sign-off configuration of release 1.4's metal-only ECO stay in `eco/`,
   outside the build and CI. They run at commit `334fcba`.
 
