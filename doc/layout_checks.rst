@@ -130,11 +130,11 @@ registers (437 ps).
 Results on the release run
 --------------------------
 
-Both scripts passed on the routed and filled layout of release 1.5 (run record "Release run of
-release 1.5"). The trunk runs 279.2 um, 242.7 um on Metal5 at 0.400 um and 36.5 um on TopMetal1 at
+Both scripts passed on the routed and filled layout of release 1.6 (run record "Release run of
+release 1.6"). The trunk runs 279.2 um, 242.7 um on Metal5 at 0.400 um and 36.5 um on TopMetal1 at
 3.280 um, with no wire off those layers outside the pin landings, and its nearest other shape is the
 pad's own obstruction, 1.5 um from the Metal5 rise. Of the 106 gaps under 5 um beside wide
-TopMetal2 lines none runs over 50 um. The sign-off command's clock check found 94.4 ps of clock slew
+TopMetal2 lines none runs over 50 um. The sign-off command's clock check found 93.8 ps of clock slew
 at typical.
 
 Signal layers

@@ -458,7 +458,7 @@ judged. Area is standard-cell area.
      - 0
      - 0
      - 0.967 (final)
-     - Trial runs of release 1.6
+     - Release run of release 1.6
    * - release 1.6, second trial (commit ``651f107``), ``make signoff`` on a clean checkout
      - sign-off run on the filled stream (SIGNOFF OPEN, ``tool:`` row only)
      - +0.198 (sign-off, func, slow)
@@ -467,7 +467,7 @@ judged. Area is standard-cell area.
      - 0
      - 0
      - 0.968 (final)
-     - Trial runs of release 1.6
+     - Release run of release 1.6
    * - release 1.6, third trial (commit ``ac3523a``), ``make signoff`` on a clean checkout
      - sign-off run on the filled stream (SIGNOFF FAIL: slack, clocks, electrical)
      - -0.152 (sign-off, func, slow)
@@ -476,7 +476,16 @@ judged. Area is standard-cell area.
      - 0
      - 0
      - 0.972 (final)
-     - Trial runs of release 1.6
+     - Release run of release 1.6
+   * - release 1.6 (commit ``fe91308``), ``make signoff`` on a clean checkout
+     - sign-off run on the filled stream (SIGNOFF OPEN, ``tool:`` row only)
+     - +0.304 (sign-off, func, slow)
+     - 0
+     - +0.071 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 0.972 (final)
+     - Release run of release 1.6
 
 RTL freeze
 ----------
@@ -494,4 +503,4 @@ add a fourth such mend in the uplink framer (commit ``ac3523a``, its bench case 
 ``make ci`` passed on clean checkouts of commits ``de15eb6``, ``1aeb3d0``, ``cb28ae7``,
 ``e969e29`` and ``c1aba2c``, the commit of release 1.2 (7 passed, 0 failed, 14 to 15 minutes
 each), and on ``c909f62``, the commit of release 1.5 (7 passed, 0 failed, 17 minutes), and on
-``977e444`` and ``ac3523a`` (7 passed, 0 failed, 18 and 24 minutes).
+``977e444``, ``ac3523a`` and ``8d8078e`` (7 passed, 0 failed, 18, 24 and 18 minutes).

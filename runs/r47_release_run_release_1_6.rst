@@ -1,13 +1,28 @@
-Trial runs of release 1.6
-=========================
+Release run of release 1.6
+==========================
 
-Release 1.6 is a new layout of the sources of release 1.5 with three changes to the flow and one
-mend of the RTL. In shift mode the ADC input flops take the core clock through one delay cell
-beside the adc clock mux instead of two. The route ECO routes again the nets that the extraction
-splits (moving a tie cell that drives one), runs up to six rounds, and enlarges or splits the
-driver of a clock buffer whose input edge is over 300 ps at the slow corner. The uplink framer
-takes a packet's own last unit as written in the cycle in which it takes a later line's ready
-event. Each run below was ``make signoff`` on a clean checkout.
+``make signoff`` on a clean checkout of commit ``fe91308``. Release 1.6 is a new layout of the
+sources of release 1.5 with three changes to the flow and one mend of the RTL. In shift mode the
+ADC input flops take the core clock through one delay cell beside the adc clock mux instead of
+two. The route ECO routes again the nets that the extraction splits (moving a tie cell that drives
+one), runs up to six rounds, and enlarges or splits the driver of a clock buffer whose input edge
+is over 300 ps at the slow corner, halfway along the wire where every slow sink is a buffer input.
+The uplink framer takes a packet's own last unit as written in the cycle in which it takes a later
+line's ready event. The run took 152 minutes and ended::
+
+    SIGNOFF OPEN nerine (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+and all ten project scripts passed (``signoff scripts: 10 passed, 0 failed``). Only the top-layer
+item of the routing check is open, under its ``tool:`` row. The route ECO took the same rounds as
+the rerun described under Buffer chain below and stopped at the fifth, which changed nothing
+(``eco: hold round 5 clean, nothing changed``), after 1,308, 3, 115 and 14 changed cells in
+rounds 1 to 4. The six pending rows of the third trial's misses were removed after this run, since
+each item passed.
+
+Trial runs
+----------
+
+Three trials led here, each ``make signoff`` on a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +148,7 @@ Round 1 gave two drivers a second buffer as before, rounds 2 and 3 gave two and 
     [INFO FLW-0070] eco hold round 5 on the extracted wires: hold 0.071 hold_tns 0.000
 
 These are the ECO's own figures on its extraction. That database was not taken through the final
-stage or signed off, and the release run of ``fe91308`` that builds the same rounds from a clean
-checkout had not finished when this record was written.
+stage or signed off, and the release run above took the same rounds from a clean checkout.
 
 Figures
 -------
@@ -147,44 +161,54 @@ Figures
      - first trial
      - second trial (``651f107``)
      - third trial (``ac3523a``)
+     - release run (``fe91308``)
    * - setup, func slow
      - +0.183 ns
      - +0.232 ns
      - +0.198 ns
      - -0.152 ns
+     - +0.304 ns
    * - hold, every mode and corner
      - -0.095 ns (shift, fast)
      - +0.072 ns
      - +0.026 ns (shift, fast)
      - -0.028 ns (func and shift, fast)
+     - +0.071 ns (shift, fast)
    * - port skew, func / shift (slow)
      - 0.43 / 0.79 ns
      - 0.537 / 0.771 ns
      - 0.413 / 1.121 ns
      - 0.269 / 1.2007 ns
+     - 0.268 / 0.909 ns
    * - clock slew at typical
      - 94.4 ps
      - 91.8 ps
      - 91.2 ps
      - 92.9 ps
+     - 93.8 ps
    * - route ECO rounds, cells changed in the last
      - 5, 100
      - 3, 0
      - 6, 13
      - 6, 62
+     - 5, 0
    * - power on the line window
      - 73.50 mW
      - 73.49 mW
      - 73.70 mW
      - 73.84 mW
+     - 73.86 mW
    * - supply EM, worst wire
      - 20.7%
      - 21.0%
      - 20.8%
      - 19.1%
+     - 19.1%
 
-In every trial the static IR drop stayed at 0.32% to 0.33% on VDD and 0.26% on VSS, DRC, LVS,
+In every run the static IR drop stayed at 0.32% to 0.33% on VDD and 0.26% on VSS, DRC, LVS,
 antennas, equivalence, crossings and parasitics passed, and the clock trunk check measured 279.2
 um, all of it on Metal5 and TopMetal1. The gate-level bench passed 24 of 24 runs on both netlists
-in each trial. The workload activity, the power-integrity tables and the hand-off views were made
-only from the first trial. No trial was signed off.
+in each run, in the release run with the bench cases of the framer mend and of the settling. The
+mutant run caught 29 of 30 and 19 of 20 in the release run, where the trials caught 18 of 20
+control mutants. The workload activity, the power-integrity tables and the hand-off views were
+made from the first trial and from the release run.
