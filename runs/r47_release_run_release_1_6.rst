@@ -212,3 +212,15 @@ in each run, in the release run with the bench cases of the framer mend and of t
 mutant run caught 29 of 30 and 19 of 20 in the release run, where the trials caught 18 of 20
 control mutants. The workload activity, the power-integrity tables and the hand-off views were
 made from the first trial and from the release run.
+
+The views of the release run read back (``views: PASS``), and the netlist with its SPEF and SDC gave
+sign-off's setup and hold slack in both modes at all three corners. The Liberty models did not
+reproduce the boundary. In the board design they gave the following at the slow corner, and the
+item is left open in the integration notes::
+
+    board timing slow_1p08V_125C: setup -0.710 ns, hold 3.376 ns
+    u_die/dl_data[0] (nerine)               3.79    4.50   -0.71 (VIOLATED)
+    u_die/adc_data[13] (nerine)             4.59    5.00   -0.41 (VIOLATED)
+    ul_data[0] (output)                     5.70    6.24   -0.54 (VIOLATED)
+
+The netlist gives +0.49, +0.34 and +1.12 ns at these pins.

@@ -11,28 +11,23 @@ configuration arrives in CRC-8 packets on a nibble-wide downlink. The core runs 
 
 ![routed die](doc/nerine_routed.png)
 
-The final layout of release 1.5, 2864 x 2780 um, with the analog block in the northeast corner.
+The final layout of release 1.6, 2864 x 2780 um, with the analog block in the northeast corner.
 
 ## Status
 
-Release 1.5 (commit `c909f62`, run record "Release run of release 1.5") is the last hand-off, and
-the integration notes, power-integrity results and layout checks describe it. It is not signed
-off. Release 1.6 is a new layout of the current sources, which it is to carry without an ECO. No
-`make signoff` of those sources has yet passed, so the die is not signed off. The figures below
-come from the latest release run of the sources, `make signoff` on a clean checkout of commit
-`ac3523a` (run record "Trial runs of release 1.6", 190 minutes), which ended:
+Release 1.6 is the hand-off, a new layout of the sources of commit `fe91308` built by `make
+signoff` on a clean checkout (run record "Release run of release 1.6", 152 minutes). The figures
+below come from that run, which ended:
 
-    SIGNOFF FAIL nerine (not signed off): 25 passed; failed: slack, clocks, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN nerine (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Every miss of that run is in `signoff/pending` and in the table. All lie in one branch of the
-clock tree, where the route ECO had put five buffers in a row on the end of a 1.1 mm wire. The ECO
-now puts such a buffer halfway along the wire (commit `fe91308`), and no release run of that
-commit has finished yet. All nine project scripts of that run passed (their summary counts the
-sign-off command as a tenth step). The run before it, at commit `651f107` without the framer mend
-below, ended `SIGNOFF OPEN` with only the `tool:` row of the routing check open and every project
-script passed.
+Nothing is open but the top-layer item of the routing check, under its `tool:` row, and all ten
+project scripts passed, the sign-off command among them. The die is not signed off, because the
+command cannot pass the top-layer item of a padded die (see Open items). The integration notes,
+power-integrity results and layout checks describe this run, and the hand-off views were made from
+it.
 
-The current sources against release 1.5:
+Release 1.6 against release 1.5:
 
 - The uplink framer takes a packet's own last unit as written also in the cycle in which it takes
   a later line's ready event, so a complete line no longer pauses for one link cycle when the next
@@ -49,28 +44,28 @@ The current sources against release 1.5:
 - The scripts, patches and sign-off configuration of release 1.4's metal-only ECO stay in `eco/`,
   outside the build and CI. They run at commit `334fcba`.
 
-| target | limit | measured (release run of `ac3523a`) | from |
+| target | limit | measured | from |
 |---|---|---|---|
 | line point rate (`bench_line_point_cycles`) | 320 core cycles at most | 320 | sign-off goals |
-| bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars 85% and 70% | 17 of 17 (12 runs), 99.6% and 99.6%, 96.7% and 90% | sign-off bench, coverage, mutants |
-| gate-level bench on the synthesized and final netlists | all runs pass | 24 of 24 | sign-off gatesim |
+| bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars 85% and 70% | 17 of 17 (12 runs), 99.6% and 99.6%, 96.7% and 95% | sign-off bench, coverage, mutants |
+| gate-level bench on the synthesized and final netlists | all runs pass | 24 of 24, the new framer and settling cases included | sign-off gatesim |
 | equivalence | final netlist equal to the synthesis and to the RTL | proved | sign-off equiv, rtl |
 | die outline | 8,000,000 um2 at most | 2864 x 2780 um, 7,961,920 um2 | sign-off goals |
 | utilization of the free area, final layout | 52% +- 1 | 52.8% (0.972 mm2 of cells in 1.840 mm2) | floorplan check |
 | spare cells | about 1% of the cell area, every logic region, every register within 350 um | 833 cells in 49 groups, 0.98%, 34 regions, farthest register 202 um | spare table script |
-| setup after routing, every mode and corner | no negative slack | **miss**: -0.152 ns (func, slow, `u_cic_integrator.stage3_q[255]` of lane 1), 1 endpoint | sign-off slack |
-| hold, both modes | no negative slack | **miss**: -0.028 ns (func and shift, fast, `u_cic_integrator.stage2_q[225]` of lane 1), 3 endpoints | sign-off slack |
-| recovery, removal | no negative slack | +1.874 and +0.241 ns worst | sign-off slack |
-| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | setup 1.14 ns, hold 0.59 ns worst | sign-off slack |
-| slew, capacitance, fanout | Liberty limits | **miss**: `hold9801/X` drives 322.8 fF against 300 fF at slow; no slew or fanout over | sign-off electrical |
-| clock slew at typical, port skew | 150 ps, 0.5 ns func, 1.2 ns shift | 92.9 ps, 0.27 ns func (`link_clk`, slow), **miss**: 1.2007 ns shift (slow) | sign-off clocks |
+| setup after routing, every mode and corner | no negative slack | +0.304 ns worst (func, slow, lane 1's NCO) | sign-off slack |
+| hold, both modes | no negative slack | +0.071 ns worst (shift, fast) | sign-off slack |
+| recovery, removal | no negative slack | +2.224 and +0.249 ns worst | sign-off slack |
+| uplink at the pins (0 to 4.0 ns, 2 pF) | no negative slack | setup 1.12 ns, hold 0.60 ns worst | sign-off slack |
+| slew, capacitance, fanout | Liberty limits | no pin over at any corner in either mode | sign-off electrical |
+| clock slew at typical, port skew | 150 ps, 0.5 ns func, 1.2 ns shift | 93.8 ps, 0.27 ns func (`link_clk`, slow), 0.91 ns shift (slow) | sign-off clocks |
 | crossings | synchronized as specified | pass | sign-off crossings |
 | parasitics | every loaded net annotated | pass | sign-off parasitics |
 | antennas | none | pass | sign-off antenna |
-| LVS | clean | pass, 147,952 instances and 57,940 nets | sign-off LVS |
+| LVS | clean | pass, 147,944 instances and 57,933 nets | sign-off LVS |
 | DRC with the main, extra and density rules | clean | pass | sign-off DRC |
 | static IR drop at the workload's power | 1.6% per rail | 0.33% VDD, 0.26% VSS | sign-off IR |
-| power on the peak workload (line window) | reported | 73.84 mW (clock 24.31 mW, pads 5.84 mW) | sign-off power |
+| power on the peak workload (line window) | reported | 73.86 mW (clock 24.32 mW, pads 5.83 mW) | sign-off power |
 | timing exceptions | a written reason each, a proof for a false path inside one clock | 15, covering 3,392 of 53,906 endpoints; the scan-enable proof passes | sign-off exceptions, scan flush |
 | signal layers | Metal1 to Metal5, the clock trunk also on TopMetal1 | none above Metal5 but the trunk's 36.5 um of TopMetal1 | `scripts/check_signal_layers.tcl` |
 | core clock trunk | double width and spacing, on Metal5 or TopMetal1 | 279.2 um, 242.7 on Metal5 and 36.5 on TopMetal1 (100%), 0.40 um wide on Metal5 and 3.28 um on TopMetal1, nearest shape 1.5 um | `scripts/check_clock_trunk.tcl` |
@@ -78,16 +73,12 @@ The current sources against release 1.5:
 | scan shift with the test-mode reset, four-state reset, TopMetal2 spacing | pass | pass (8 chains of 908 and 909 bits, 7,269 flops back at their reset values; reset x-check; 0 of 106 TopMetal2 gaps over 50 um) | project scripts |
 | supply EM at the workload's power | 40% of the DC limit | 19.1% worst wire (VSS Metal1), 3.6% worst via (VDD TopVia2) | `scripts/em_check.py` |
 | surviving mutants unobservable | proof | three proven (`product_valid`, `read_done`, `last_line_sent`), controls fail | `make prove` |
-| hand-off views read back | every view read by a tool | not made from this run | `scripts/views.sh` |
-
-The bench cases of the framer mend and of the settling came after that run's checkout. With them,
-the sign-off gate-level bench on that run's synthesized and final netlists passed 24 of 24 runs.
+| hand-off views read back | every view read by a tool | all read back; the netlist with each SPEF and SDC gives sign-off's slacks in both modes at all three corners; the Liberty models in a board design give -0.710 ns setup at slow (see Open items) | `scripts/views.sh` |
 
 ## Open items
 
-- Timing and skew in lane 1's integrator clock branch: setup -0.152 ns, hold -0.028 ns, shift-mode port skew 1.2007 ns against 1.2 ns, and 322.8 fF on a hold buffer that the last ECO round added, all listed misses from the run of `ac3523a`. The route ECO split the driver of that branch's 1.1 mm wire in each round from the second to the sixth, placing each new `sg13g2_buf_16` on the wire's end, so the wire stayed as slow and the branch grew one buffer a round. With the fix (`fe91308`), the ECO rounds run again on that run's routed database stopped at the fifth, which changed nothing, at +0.304 ns setup and +0.071 ns hold on the ECO's own extraction. That database was not signed off, and the release run of `fe91308` has not finished.
 - Top-layer check: a `tool:` row, since every port is a bond pad on TopMetal2 (42 nets), and the core clock trunk's TopMetal1, which its target allows, makes a 43rd net. `scripts/check_signal_layers.tcl` stands in.
-- Integration notes, power-integrity results and layout checks describe release 1.5, and the hand-off views were made for neither release 1.5 nor the run of `ac3523a`.
+- Hand-off Liberty models: in the board design of the read-back they give setup -0.710 ns at `dl_data[0]` at slow, where the netlist with its SPEF and SDC gives +0.49 ns at that pin, and -0.54 ns at `ul_data[0]` against +1.12 ns. The models do not reproduce the die's boundary timing and are not fit for board timing. The netlist, SPEF and SDC views are.
 - Surviving mutants: the mixer's `product_valid` left unreset and the framer's `last_line_sent` loaded in every idle cycle survive the mutant run. `make prove` shows that neither changes an output of its module, and the scan flush on the final netlist checks that every flop is at its reset value after the test-mode reset.
 - Spare pin access: release 1.4's ECO screen counted 189 of 1,764 spare gate pins as unreachable on release 1.3 (every `xor2` output among them). It has not been run on later spares.
 
