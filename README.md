@@ -80,7 +80,7 @@ Release 1.6 against release 1.5:
 - Top-layer check: a `tool:` row, since every port is a bond pad on TopMetal2 (42 nets), and the core clock trunk's TopMetal1, which its target allows, makes a 43rd net. `scripts/check_signal_layers.tcl` stands in.
 - Hand-off Liberty models: in the board design of the read-back they give setup -0.710 ns at `dl_data[0]` at slow, where the netlist with its SPEF and SDC gives +0.49 ns at that pin, and -0.54 ns at `ul_data[0]` against +1.12 ns. The models do not reproduce the die's boundary timing and are not fit for board timing. The netlist, SPEF and SDC views are.
 - Surviving mutants: the mixer's `product_valid` left unreset and the framer's `last_line_sent` loaded in every idle cycle survive the mutant run. `make prove` shows that neither changes an output of its module, and the scan flush on the final netlist checks that every flop is at its reset value after the test-mode reset.
-- Spare pin access: release 1.4's ECO screen counted 189 of 1,764 spare gate pins as unreachable on release 1.3 (every `xor2` output among them). It has not been run on later spares.
+- Spare pin access: the pin access screen of release 1.4's ECO (`eco/wires.py access`) on the final DEF of release 1.6 finds 232 of the 1,764 pins of unused spare gates blocked, on 223 of 588 gates, every `xor2` output among them. A metal-only change must leave those spares out, as that ECO's logic step does.
 
 ## Build and check
 
