@@ -214,13 +214,33 @@ control mutants. The workload activity, the power-integrity tables and the hand-
 made from the first trial and from the release run.
 
 The views of the release run read back (``views: PASS``), and the netlist with its SPEF and SDC gave
-sign-off's setup and hold slack in both modes at all three corners. The Liberty models did not
-reproduce the boundary. In the board design they gave the following at the slow corner, and the
-item is left open in the integration notes::
+sign-off's setup and hold slack in both modes at all three corners. The Liberty models written by
+``write_timing_model`` did not reproduce the boundary. In the board design they gave the following
+at the slow corner::
 
     board timing slow_1p08V_125C: setup -0.710 ns, hold 3.376 ns
     u_die/dl_data[0] (nerine)               3.79    4.50   -0.71 (VIOLATED)
     u_die/adc_data[13] (nerine)             4.59    5.00   -0.41 (VIOLATED)
     ul_data[0] (output)                     5.70    6.24   -0.54 (VIOLATED)
 
-The netlist gives +0.49, +0.34 and +1.12 ns at these pins.
+The netlist gives +0.49, +0.34 and +1.12 ns at these pins. Three causes were found. The board's
+clocks were ideal, so OpenSTA took each edge as the arrival at the model's internal registers and
+subtracted the model's clock insertion (``macro clock tree delay -1.57`` on ``dl_clk``).
+``write_timing_model`` leaves the derates out of the arcs, so with propagated board clocks the
+inputs read optimistic (``dl_data[0]`` +0.86 ns, since its setup constraint was 4.34 ns against
+4.71 ns with the derates). The forwarded ``ul_clk`` was modelled by rising- and falling-edge arcs
+from ``dl_clk``, through which the board's generated clock gave the uplink -7.5 ns.
+
+The views scripts now set every check and output arc of the model from flat timing with the
+derates in the same session, write a late and an early model per corner, model ``ul_clk`` as a
+combinational arc, and time the board per corner with propagated clocks and no derate on the die.
+Run again on the same release outputs, the read-back ends ``views: PASS`` with every port group
+equal to the netlist to the printed 0.001 ns, except ``rst_n`` (2.888 against 3.168 ns at slow),
+whose bound names cells inside the die::
+
+    board ports slow_1p08V_125C downlink: setup 0.486 (netlist 0.486), hold 2.289 (netlist 2.289) ns
+    board ports slow_1p08V_125C uplink: setup 1.122 (netlist 1.122), hold 2.110 (netlist 2.110) ns
+    board ports fast_1p32V_m40C uplink: setup 3.911 (netlist 3.911), hold 0.600 (netlist 0.600) ns
+
+The new comparison was seen to fail with the slow model's ``dl_data[0]`` setup constraint moved by
+0.1 ns either way (``FAIL: downlink setup at slow_1p08V_125C is +0.100 ns off the netlist's``).

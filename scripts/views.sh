@@ -18,7 +18,7 @@ failures=0
 
 expected="nerine.gds nerine.lef nerine.v func.sdc shift.sdc"
 for corner in $corners; do
-  expected="$expected nerine_$corner.lib nerine_$corner.spef"
+  expected="$expected nerine_$corner.lib nerine_${corner}_early.lib nerine_$corner.spef"
 done
 mkdir -p "$views"
 (cd "$views" && rm -f $expected)
@@ -125,7 +125,8 @@ start abstract env VIEWS_DB="$final/6_final.odb" VIEWS_LEF="$views/nerine.lef" V
 for corner in $corners; do
   start "model_$corner" env VIEWS_LIBS="$(corner_libs "$corner")" VIEWS_DB="$final/6_final.odb" \
     VIEWS_SDC="$views/func.sdc" VIEWS_SPEF="$views/nerine_$corner.spef" VIEWS_CORNER="$corner" \
-    VIEWS_LIB="$views/nerine_$corner.lib" "${openroad[@]}" scripts/views_model.tcl
+    VIEWS_LIB="$views/nerine_$corner.lib" VIEWS_LIB_EARLY="$views/nerine_${corner}_early.lib" \
+    "${openroad[@]}" scripts/views_model.tcl
 done
 wait
 finished abstract
@@ -162,11 +163,20 @@ for mode in $modes; do
       sta -no_init -no_splash -threads 1 -exit scripts/views_timing.tcl
   done
 done
-mkdir -p "$work/board"
-start board env VIEWS_DIR="$views" VIEWS_CORNERS="$corners" VIEWS_TECH_LEF="$(flow_var TECH_LEF)" \
-  VIEWS_SC_LEF="$(flow_var SC_LEF)" VIEWS_WORK="$work/board" "${openroad[@]}" scripts/views_wrapper.tcl
 start gds "${PYTHON_EXE:-python3}" scripts/views_gds.py "$views/nerine.gds" "$views/nerine.lef" \
   --layers "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"
+wait
+
+# The board design compares its port slacks with the netlist's func timing, so it follows those
+# runs. Each corner has a session of its own, because OpenSTA takes a generated clock's source
+# latency over every corner of a session, and ul_clk's latency through the model would be the
+# fast corner's at the slow corner.
+for corner in $corners; do
+  mkdir -p "$work/board/$corner"
+  start "board_$corner" env VIEWS_DIR="$views" VIEWS_CORNERS="$corner" VIEWS_TECH_LEF="$(flow_var TECH_LEF)" \
+    VIEWS_SC_LEF="$(flow_var SC_LEF)" VIEWS_WORK="$work/board/$corner" \
+    VIEWS_FLAT="$work/timing_func_$corner.log" "${openroad[@]}" scripts/views_wrapper.tcl
+done
 wait
 
 note "timing of nerine.v with nerine_CORNER.spef and MODE.sdc (sta, clocks propagated, port-B clocks of the built tree)"
@@ -190,11 +200,13 @@ for mode in $modes; do
   done
 done
 
-note "board design nerine_board with nerine.lef and nerine_CORNER.lib (openroad)"
-grep '^lef:\|^liberty\|^floorplan:\|^board timing\|^FAIL' "$work/board.log" | sed 's/^/  /' | tee -a "$record"
-if finished board && ! grep -q '^wrapper: PASS' "$work/board.log"; then
-  fail "board design read-back"
-fi
+note "board design nerine_board with nerine.lef, nerine_CORNER.lib and nerine_CORNER_early.lib, a session per corner (openroad)"
+for corner in $corners; do
+  grep '^lef:\|^liberty\|^floorplan:\|^board timing\|^board ports\|^FAIL' "$work/board_$corner.log" | sed 's/^/  /' | tee -a "$record"
+  if finished "board_$corner" && ! grep -q '^wrapper: PASS' "$work/board_$corner.log"; then
+    fail "board design read-back at $corner"
+  fi
+done
 
 note "stream nerine.gds (KLayout)"
 grep '^gds\|^FAIL' "$work/gds.log" | sed 's/^/  /' | tee -a "$record"

@@ -25,3 +25,24 @@ if { abs($setup) > 1e6 || abs($hold) > 1e6 } {
 }
 puts [format "views timing: setup %.3f ns, hold %.3f ns, %d instances, %d clocks" $setup $hold \
   [llength [get_cells -hierarchical *]] [llength [all_clocks]]]
+
+# worst slack of each group of signal ports, as the board read-back of the timing models gives it
+proc group_slack { direction ports delay } {
+  set slacks [lmap path_end [find_timing_paths -$direction [get_ports $ports] -path_delay $delay] {
+    get_property $path_end slack
+  }]
+  if { $slacks == {} } {
+    return none
+  }
+  return "[format %.3f [tcl::mathfunc::min {*}$slacks]] ns"
+}
+
+foreach {group direction ports} {
+  adc from {adc_data[*] adc_frame}
+  downlink from {dl_data[*] dl_strobe}
+  uplink to {ul_data[*] ul_valid}
+  straps from {strap[*]}
+  reset from rst_n
+} {
+  puts "views timing ports $group: setup [group_slack $direction $ports max], hold [group_slack $direction $ports min]"
+}

@@ -41,6 +41,11 @@ Release 1.6 against release 1.5:
   (release 1.5 had four such spare tie-low nets), enlarges or splits the driver of a clock buffer
   whose input edge is over 300 ps at the slow corner (halfway along the wire where every slow sink
   is a buffer input), and runs up to six rounds.
+- Each corner's hand-off timing model comes as a late and an early Liberty file, whose checks and
+  output arcs are the die's own figures from flat timing with its OCV derates, and `ul_clk` is a
+  combinational arc from `dl_clk`. The board read-back propagates its clocks, times each corner in
+  a session of its own and fails where a port group's slack is off the netlist's (integration
+  notes, section Hand-off views).
 - The scripts, patches and sign-off configuration of release 1.4's metal-only ECO stay in `eco/`,
   outside the build and CI. They run at commit `334fcba`.
 
@@ -73,12 +78,11 @@ Release 1.6 against release 1.5:
 | scan shift with the test-mode reset, four-state reset, TopMetal2 spacing | pass | pass (8 chains of 908 and 909 bits, 7,269 flops back at their reset values; reset x-check; 0 of 106 TopMetal2 gaps over 50 um) | project scripts |
 | supply EM at the workload's power | 40% of the DC limit | 19.1% worst wire (VSS Metal1), 3.6% worst via (VDD TopVia2) | `scripts/em_check.py` |
 | surviving mutants unobservable | proof | three proven (`product_valid`, `read_done`, `last_line_sent`), controls fail | `make prove` |
-| hand-off views read back | every view read by a tool | all read back; the netlist with each SPEF and SDC gives sign-off's slacks in both modes at all three corners; the Liberty models in a board design give -0.710 ns setup at slow (see Open items) | `scripts/views.sh` |
+| hand-off views read back | every view read by a tool | all read back; the netlist with each SPEF and SDC gives sign-off's slacks in both modes at all three corners; the early and late Liberty models in a board design give the netlist's worst port slacks to 0.001 ns, `rst_n` 0.28 ns pessimistic | `scripts/views.sh` |
 
 ## Open items
 
 - Top-layer check: a `tool:` row, since every port is a bond pad on TopMetal2 (42 nets), and the core clock trunk's TopMetal1, which its target allows, makes a 43rd net. `scripts/check_signal_layers.tcl` stands in.
-- Hand-off Liberty models: in the board design of the read-back they give setup -0.710 ns at `dl_data[0]` at slow, where the netlist with its SPEF and SDC gives +0.49 ns at that pin, and -0.54 ns at `ul_data[0]` against +1.12 ns. The models do not reproduce the die's boundary timing and are not fit for board timing. The netlist, SPEF and SDC views are.
 - Surviving mutants: the mixer's `product_valid` left unreset and the framer's `last_line_sent` loaded in every idle cycle survive the mutant run. `make prove` shows that neither changes an output of its module, and the scan flush on the final netlist checks that every flop is at its reset value after the test-mode reset.
 - Spare pin access: the pin access screen of release 1.4's ECO (`eco/wires.py access`) on the final DEF of release 1.6 finds 232 of the 1,764 pins of unused spare gates blocked, on 223 of 588 gates, every `xor2` output among them. A metal-only change must leave those spares out, as that ECO's logic step does.
 
@@ -95,7 +99,7 @@ ci` is the test command. Generated files go to `build/`, and no kit file is copi
 | `make ci` | lint, model self-checks, `signoff run` on lock, design, bench, coverage and mutants, `make prove`, the flow through placement, `signoff run --early` and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage in `build/nerine` (`route` stops at its own gate and ends with the post-route ECO) |
 | `make signoff` | the release run: the flow to the filled stream, `signoff run signoff/nerine.toml --record` and the project's scripts |
-| `make views` | the hand-off views (stream with seal ring and fill, LEF, Liberty and SPEF per corner, netlist, SDC per mode), each read back by a tool |
+| `make views` | the hand-off views (stream with seal ring and fill, LEF, late and early Liberty and SPEF per corner, netlist, SDC per mode), each read back by a tool |
 | `make check-floorplan` | floorplan, scan, supply and constraint checks on the placed design (utilization at 1.10 times the placed cell area, 52% +- 3; `make signoff` holds the final layout to 52% +- 1) |
 | `make lint`, `make prove` | Verilator lint with the kit's models, and the proofs that three surviving mutants change no output |
 | `make bist-netlist` | March C- on every memory port of the final netlist, and a stuck read bit that it must find |
